@@ -1,0 +1,481 @@
+Interface
+=========
+
+This page specifies what ``dpd_estimator`` does at its ports: the streams, the
+configuration packets and registers, the coefficient stream, resets and the clock
+switch. Every stream is valid/ready: a transfer happens on a rising edge of the
+stream's clock at which both ``valid`` and ``ready`` are high. A ``valid`` once raised
+stays high, with its data unchanged, until the transfer.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 12 40
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``s_ref_tdata[127:0]``, ``s_ref_tvalid``
+     - in
+     - west
+     - sample
+     - Reference samples, four beams
+   * - ``s_ref_tready``
+     - out
+     - west
+     - sample
+     -
+   * - ``s_obs_tdata[31:0]``, ``s_obs_tvalid``
+     - in
+     - west
+     - sample
+     - Coupler observation
+   * - ``s_obs_tready``
+     - out
+     - west
+     - sample
+     -
+   * - ``m_ref_tdata[127:0]``, ``m_ref_tvalid``
+     - out
+     - east
+     - sample
+     - Reference to the actuator
+   * - ``m_ref_tready``
+     - in
+     - east
+     - sample
+     -
+   * - ``m_coef_addr[5:0]``, ``m_coef_data[63:0]``, ``m_coef_last``, ``m_coef_valid``
+     - out
+     - east
+     - core
+     - Coefficient writes
+   * - ``m_coef_ready``
+     - in
+     - east
+     - core
+     -
+   * - ``s_cfg_data[31:0]``, ``s_cfg_valid``
+     - in
+     - north
+     - core
+     - Configuration packets
+   * - ``s_cfg_ready``
+     - out
+     - north
+     - core
+     -
+   * - ``m_cfg_data[31:0]``, ``m_cfg_valid``
+     - out
+     - north
+     - core
+     - Responses and events
+   * - ``m_cfg_ready``
+     - in
+     - north
+     - core
+     -
+   * - ``core_clk``, ``smp_a_clk``, ``smp_b_clk``, ``scan_clk``
+     - in
+     - south
+     -
+     - Clocks
+   * - ``core_rst_n``, ``smp_rst_n``
+     - in
+     - south
+     -
+     - Asynchronous resets, active low
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``
+     - in
+     - south
+     - scan
+     - Test; 0 in functional use
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - scan
+     - Scan chain outputs, 0 while ``scan_en`` is low
+
+The sample clock is ``smp_a_clk`` or ``smp_b_clk`` as selected (``STATUS`` bit 3).
+Every data and handshake port is registered next to its pin. Port budgets are in
+:doc:`integration`.
+
+Sample formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Format
+   * - Beam ``b`` I, reference
+     - ``s_ref_tdata[32b+15:32b]``
+     - Q1.15
+   * - Beam ``b`` Q, reference
+     - ``s_ref_tdata[32b+31:32b+16]``
+     - Q1.15
+   * - Observation I
+     - ``s_obs_tdata[15:0]``
+     - Q1.15
+   * - Observation Q
+     - ``s_obs_tdata[31:16]``
+     - Q1.15
+   * - Coefficient real
+     - ``m_coef_data[31:0]``
+     - Q8.24
+   * - Coefficient imaginary
+     - ``m_coef_data[63:32]``
+     - Q8.24
+
+Reference pass-through
+----------------------
+
+Every beat accepted on ``s_ref_*`` appears unchanged on ``m_ref_*``, in order, none
+lost or repeated. With ``m_ref_tready`` high, a beat accepted at sample edge ``k``
+drives ``m_ref_tvalid`` with its data from edge ``k + 4``, in mode A and mode B alike
+and before and after a clock switch. Back-pressure on ``m_ref_tready`` stops the
+stages one by one; ``s_ref_tready`` falls once the west stage is full, and no beat is
+lost. ``s_ref_tready`` is also low while the block is paused for a clock switch
+and while either reset is in effect (see below).
+
+Capture
+-------
+
+A ``START`` packet starts an update. The capture begins at the first sample edge at
+which a reference beat is accepted after the start reaches the sample domain. Call
+that beat ``x(0)``. The capture takes:
+
+- ``x(-3)``, ``x(-2)``, ``x(-1)``: the last three reference beats accepted before
+  ``x(0)`` (zero for beats not received since the sample reset), and
+  ``x(0) .. x(N-1)``;
+- the observation beats ``y(d) .. y(d+N-1)``, where ``y(0)`` is the first observation
+  beat accepted at or after the edge of ``x(0)``.
+
+Alignment is by beat count, so the neighbours must keep both streams continuous
+(valid in every cycle) during a capture for beat ``n`` of each stream to belong to
+the same sample period. ``s_obs_tready`` is high whenever the sample domain is out of
+reset and not paused; observation beats outside a capture are dropped. The capture
+FIFO is drained faster than it fills in both modes; if it should fill, the capture
+sets ``STATUS`` bit 5 and the update ends with ``UPDATE_ABORTED``.
+
+Configuration packets
+---------------------
+
+A packet is a header word followed by ``length`` payload words on ``s_cfg_*``.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - ``type``
+   * - 27:20
+     - ``length``, the number of payload words
+   * - 19:0
+     - ``arg``
+
+.. list-table:: Packet types
+   :header-rows: 1
+   :widths: 10 12 10 30 38
+
+   * - Type
+     - Name
+     - Length
+     - ``arg``
+     - Effect
+   * - 0x1
+     - ``WRITE``
+     - 1
+     - [7:0] register address
+     - Writes the payload word to the register
+   * - 0x2
+     - ``READ``
+     - 0
+     - [7:0] register address
+     - Returns the register in a second response word
+   * - 0x3
+     - ``START``
+     - 0
+     - 0
+     - Starts an update
+   * - 0x4
+     - ``LOAD``
+     - 128
+     - 0
+     - Writes ``x`` (words ``2j`` and ``2j+1`` are entry ``j``'s real and imaginary
+       parts) and sends it east
+   * - 0x5
+     - ``SWITCH``
+     - 0
+     - [0] target: 0 ``smp_a_clk``, 1 ``smp_b_clk``
+     - Runs the clock-switch sequence
+   * - 0x6
+     - ``RESUME``
+     - 0
+     - 0
+     - Ends the pause after a switch
+
+A header whose ``length`` differs from its type's, or whose ``arg`` has a bit set
+outside the defined field, is malformed. The block then takes the ``length`` payload
+words that the header announces, changes nothing and responds ``MALFORMED``. Types
+0x0 and 0x7 to 0xF are unknown: the block takes ``length`` payload words and responds
+``UNKNOWN``. Every packet gets exactly one response, sent after its last word is
+taken. A ``READ`` with status ``OK`` adds a data word after the response.
+
+Responses and events
+--------------------
+
+.. list-table:: Words on ``m_cfg_data``
+   :header-rows: 1
+
+   * - Bits
+     - Response
+     - Event
+   * - 31:28
+     - 0x8
+     - 0x9
+   * - 27:24
+     - packet type
+     - event code
+   * - 23:20
+     - status
+     - 0
+   * - 19:0
+     - ``arg`` of the packet
+     - [7:0] iterations applied (``UPDATE_DONE``), [0] selected clock (``SWITCH_DONE``)
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     - Done or started
+   * - 1
+     - ``BUSY``
+     - Refused because the resource is in use (see below); nothing changed
+   * - 2
+     - ``MALFORMED``
+     - Bad length or reserved ``arg`` bits
+   * - 3
+     - ``UNKNOWN``
+     - Unknown type
+   * - 4
+     - ``BAD_ADDRESS``
+     - No register at the address, or a write to a read-only register
+   * - 5
+     - ``BAD_VALUE``
+     - Value outside the register's range; the register keeps its value
+
+.. list-table:: Event codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - When
+   * - 1
+     - ``UPDATE_DONE``
+     - After the last coefficient of an update is taken
+   * - 2
+     - ``UPDATE_ABORTED``
+     - A capture was abandoned by a sample-domain reset or a full FIFO; ``x`` unchanged
+   * - 3
+     - ``SWITCH_DONE``
+     - The sample root runs on the new clock; the block stays paused
+   * - 4
+     - ``READY``
+     - After the identity vector sent after a core reset is taken
+
+Words leave in the order they are made. An event and a response made in the same
+cycle leave event first. At most one event of each code waits; a second one of the
+same code before the first leaves is not possible in normal operation, since each
+needs a new packet. ``s_cfg_ready`` is low while a response or event waits for
+``m_cfg_ready``, so back-pressure on ``m_cfg_ready`` stops the packet input too.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 28 40
+
+   * - Addr
+     - Name
+     - Access
+     - Reset value
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0xCAB10000 + LANES``
+     -
+   * - 0x01
+     - ``CAPTURE_LEN``
+     - RW
+     - 1024
+     - ``N``, 16 to 1024 in steps of 4
+   * - 0x02
+     - ``DELAY``
+     - RW
+     - 0
+     - ``d``, 0 to 255 samples
+   * - 0x03
+     - ``GAIN``
+     - RW
+     - ``0x00001000`` (1.0)
+     - [15:0] ``gI``, [31:16] ``gQ``, Q4.12
+   * - 0x04
+     - ``ITERATIONS``
+     - RW
+     - 32
+     - 1 to 32
+   * - 0x05
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] update running, [1] switch running, [2] paused, [3] sample clock
+       (0 A, 1 B), [4] coefficient send running, [5] FIFO full seen in the last
+       capture, [6] last update aborted, [7] last CG stopped before ``ITERATIONS``,
+       [15:8] iterations applied in the last update
+   * - 0x06
+     - ``UPDATES``
+     - RO
+     - 0
+     - Completed updates
+   * - 0x07
+     - ``PERF_GRAM``
+     - RO
+     - 0
+     - Worst build cycles a sample in the last update
+   * - 0x08
+     - ``PERF_CG``
+     - RO
+     - 0
+     - Longest CG iteration of the last update, in core cycles
+   * - 0x09
+     - ``PERF_UPDATE``
+     - RO
+     - 0
+     - Core cycles from the ``START`` response to the last coefficient taken
+
+All registers return to their reset values on a core reset, except ``STATUS`` bit 3,
+which follows the clock select (reset only when both resets are in effect).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``WRITE`` to ``CAPTURE_LEN``, ``DELAY``, ``GAIN`` or ``ITERATIONS`` while an
+       update runs
+     - ``BUSY``; the running update is unaffected
+   * - ``START`` while an update, a coefficient send (including the identity send
+       after reset), a switch or the pause runs
+     - ``BUSY``
+   * - ``LOAD`` while an update or a coefficient send runs
+     - Payload taken, ``BUSY``, ``x`` unchanged
+   * - ``LOAD`` during a switch or the pause
+     - Allowed; the send uses only ``core_clk``
+   * - ``SWITCH`` while a capture is pending or running
+     - ``OK``; the sequence waits for the capture to end, then runs while the build,
+       CG and send go on
+   * - ``SWITCH`` while a switch runs
+     - ``BUSY``
+   * - ``SWITCH`` during the pause
+     - ``OK``; a new sequence starts from the paused state
+   * - ``SWITCH`` to the clock already selected
+     - Runs the whole sequence without moving the mux, and pauses
+   * - ``RESUME`` while a switch runs
+     - ``BUSY``
+   * - ``RESUME`` when not paused
+     - ``OK``, no effect
+   * - ``READ`` at any time
+     - ``OK`` (or ``BAD_ADDRESS``); registers read as they stand
+   * - A core reset during an update
+     - The update is lost without an event; the identity vector is sent and
+       ``READY`` follows
+   * - A sample reset during a capture
+     - ``UPDATE_ABORTED``; ``x`` and the live coefficients unchanged
+   * - A sample reset during the build, CG or send
+     - No effect on the update
+
+Coefficient stream
+------------------
+
+An update, a ``LOAD`` and the identity after a core reset each send the 64 entries of
+``x`` in address order 0 to 63, with ``m_coef_last`` on address 63. The send follows
+``m_coef_ready`` and may stall at any word.
+
+Clock switch
+------------
+
+The block exports no sample clock, so the precoder, the observation receiver and the
+actuator switch their own clocks. The sequence keeps every neighbour-facing handshake
+stopped while any side may be on the other clock:
+
+#. ``SWITCH`` is taken and answered ``OK``. A capture pending or running finishes
+   first.
+#. The sample domain drops ``s_ref_tready`` and ``s_obs_tready`` and keeps them low.
+#. The pass-through drains: the block waits until no accepted beat is held in any
+   stage or skid register and ``m_ref_tvalid`` is low. This needs ``m_ref_tready``.
+#. The mux disables the current source's gate, waits until that is seen in the new
+   source's domain, and enables the new source's gate. The sample root stops for a
+   few cycles and never has a phase narrower than ``smp_a_clk``'s.
+#. ``SWITCH_DONE`` is sent and the block stays paused: input readies low and
+   ``m_ref_tvalid`` low.
+#. The neighbours switch their clocks, then send ``RESUME``. The block answers
+   ``OK`` and raises the input readies.
+
+No transfer happens on a sample-domain port from step 2 until ``RESUME``. The
+pass-through latency in sample cycles is the same before and after.
+
+Resets
+------
+
+Each reset pin acts asynchronously on the synchronizers of both domains; the logic of
+a domain enters reset at the first rising edge of its clock after the pin falls and
+leaves it at the third rising edge after the pin rises. Outputs change only on clock
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Core domain
+     - Sample domain
+   * - ``core_rst_n`` alone
+     - Registers to reset values, ``x`` reloaded with the identity vector and sent,
+       then ``READY``. ``s_cfg_ready``, ``m_cfg_valid`` and ``m_coef_valid`` are low
+       from the first core edge.
+     - Input readies low while the core reset is in effect; the pass-through keeps
+       its beats and delivers them. The sample clock select does not move.
+   * - ``smp_rst_n`` alone
+     - A capture in progress is abandoned (``UPDATE_ABORTED``); otherwise no effect.
+     - Pass-through stages emptied (held beats are lost), input readies and
+       ``m_ref_tvalid`` low from the first sample edge. The clock select does not move.
+   * - Both
+     - As for each alone
+     - As for each alone, and the sample clock returns to ``smp_a_clk``
+
+While either reset is in effect both pointers of the capture FIFO are held at 0 and
+the input readies stay low. A transfer that completes at the first edge after a pin
+falls is the last one; from that edge on, no handshake completes on the ports of the
+domain in reset until after release.
+
+The minimum length of each reset pulse is 10 ns, about five periods of ``smp_b_clk``.
+That covers the two-stage synchronizer in the slowest domain and the edge that applies
+the internal reset. While the sample root is stopped by a switch, a sample reset takes
+effect at the root's next edge.
