@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work, by reading it against the requirements and
+working concrete cases through it. A second reading of the plan added the cases
+R2-1 to R2-6, and the project's own work added the OWN rows. Each row gives the failing
+case, its severity, the fix now in the specification (or why there is none) and the
+test or run that covers it. Bench runs are named by their ``+test=`` argument
+(``tb/``), model tests by their pytest name (``model/tests/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - During an A to B switch the root stops while port registers hold, so a
+       neighbour edge in the gap hands over a word that is never sampled, or takes an
+       output word twice
+     - Serious
+     - The switch is a sequence: finish the capture, drop the input readies, drain,
+       switch, pause until ``RESUME``
+     - Bench ``switch``: scoreboard on every word, latency before and after, narrowest
+       root phase at the ports, an update against the model after the switch
+   * - DR-02
+     - ``smp_rst_n`` alone mid-capture makes the Gray write pointer jump, so the core
+       sees a false fill and writes stale words
+     - Serious
+     - Each reset is synchronized into both domains; both FIFO pointers are held at 0
+       and the input readies low while either is in effect
+     - Bench ``reset_smp`` (mid-capture and at each cycle of a FIFO transfer, then a
+       clean capture and update against the model)
+   * - DR-03
+     - A core reset alone returns the sample clock to ``smp_a_clk`` while the
+       neighbours stay in mode B
+     - Serious
+     - The select is reset only when both resets are in effect
+     - Bench ``reset_core`` in mode B: root period and pass-through latency unchanged
+   * - DR-04
+     - With a delay of 40, ``y(n-40)`` for ``n < 40`` was never stored, and taps 1 to 3
+       at ``n < 3`` wrap to the end of the banks
+     - Serious
+     - The observation capture skips ``d`` beats; ``x(-3)`` to ``x(-1)`` are kept
+     - Bench ``capture_limits`` (``d`` = 255, ``N`` = 16 and 1,024) against the model
+   * - DR-05
+     - A constant on the mux select reaches no gate, and a constant 1 on a kit gate
+       enable leaves the sample domain untimed
+     - Serious
+     - Case analysis sets only the unused side's gate enable to 0
+     - ``signoff run --early`` in ``func_a`` and ``func_b`` (CI); the whole run's clock
+       reports
+   * - DR-06
+     - The ``p`` file is read twice in one cycle when the next product overlaps the
+       ``p`` update
+     - Serious
+     - The first row group takes ``p_j`` from the sweep's write data through the
+       broadcast register; ``x`` updates from the same read
+     - Bench ``workload``: ``FIGURE cg_iteration_cycles`` against the limit and the
+       solution against the model
+   * - DR-07
+     - With ``e = g*y - x`` the warm start corrects in the wrong direction
+     - Serious
+     - ``e(n) = sum_b x_b(n) - g*y(n+d)``
+     - Model ``test_convergence``; bench ``two_updates``
+   * - DR-08
+     - The ``x`` file has no reset, so the first CG starts from garbage
+     - Serious
+     - After a core reset the identity vector is written and sent before a start is
+       taken
+     - Four-state reset simulation; bench ``reset_core`` (first update after the reset)
+   * - DR-09
+     - At 63% the core height leaves no room for keep-outs
+     - Serious
+     - No south strip; 2 um keep-outs; the pass-through crosses on M6
+     - ``scripts/check_floorplan.py`` in CI
+   * - DR-10
+     - Whole-row groups shrink the CG tail at some lane counts
+     - Serious
+     - Superseded by R2-6: the tail budget is checked at every lane count
+     - Model ``test_cycle_budgets``; bench ``FIGURE cg_iteration_cycles``
+   * - DR-11
+     - IR analysis from one point a bump is too pessimistic over the Gram columns
+     - Serious
+     - Each bump is source points along the M9 straps under a 16 um pad
+     - Sign-off ``ir`` at 3%, worst region named in the run record
+   * - DR-12
+     - A registered ready stays high for an edge after its reset asserts
+     - Minor
+     - Readies are gated by the clock-aligned internal reset (see R2-5 for the edge at
+       which they fall)
+     - Assertion in bench ``reset_core``, ``reset_smp`` and ``reset_both``
+   * - DR-13
+     - Six row sums want the ``q`` write port in one cycle
+     - Minor
+     - Each lane holds its sum; they drain one a cycle during the next group
+     - Bench ``workload`` and ``short_capture`` against the model
+   * - DR-14
+     - Only M6 crosses a macro column east to west
+     - Minor
+     - Sparse M6 straps over the columns
+     - Global-route overflow over the columns in the run records
+   * - DR-15
+     - The SDC is in ps
+     - Minor
+     - Periods in ps in the plan and the SDC
+     - ``signoff run --early`` in every mode
+   * - DR-16
+     - The kit's memory models do not match the macros
+     - Minor
+     - ``rtl/models/`` holds the project's models from the LEF and Liberty pins
+     - Sign-off ``gatesim`` and ``macros``
+   * - R2-1
+     - The build formula asked for ``y(n-d)`` although observation word ``n`` already
+       holds ``y(n+d)``
+     - Serious
+     - ``e(n) = sum_b x_b(n) - g*y(n+d)``; both captures are read at index ``n``
+     - Model ``test_delay_sign`` and ``test_convergence`` at ``d`` = 20
+   * - R2-2
+     - Readies rise after the block's switch while a neighbour may still run on the
+       other clock, so beats are taken twice or lost
+     - Serious
+     - The block pauses after ``SWITCH_DONE`` until ``RESUME``
+     - Bench ``switch`` with independently switched neighbour clocks
+   * - R2-3
+     - A capture shorter than 64 samples gives a Gram matrix of low rank, and ``alpha``
+       explodes once CG has converged
+     - Serious
+     - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-36`` of its start
+     - Model ``test_short_capture``; bench ``short_capture``
+   * - R2-4
+     - A low ``m_ref_tvalid`` does not show that the pass-through is empty
+     - Serious
+     - Drained means every stage and skid register empty and ``m_ref_tvalid`` low
+     - Bench ``switch``: single beats at every offset before the readies fall, with
+       output stalls
+   * - R2-5
+     - Readies fall asynchronously to running neighbours when one domain is reset
+     - Serious
+     - The synchronized reset passes one more flop, so readies fall right after a
+       clock edge
+     - Bench checker in every reset run: readies change only right after their own
+       clock's edge
+   * - R2-6
+     - The column-split last row group needs more ``p`` entries a cycle than the file
+       supplies
+     - Serious
+     - The last group runs as an ordinary 64-column pass; ``p'q`` comes from the row
+       result stream during the product
+     - Model ``test_cycle_budgets``; bench ``FIGURE cg_iteration_cycles``
+   * - OWN-1
+     - The capture aligns the streams by beat count, so a gap in one stream during a
+       capture shifts the alignment
+     - Minor
+     - None in the design; the interface requires continuous streams during a capture
+     - Stated in the interface; not tested
