@@ -129,7 +129,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - A capture shorter than 64 samples gives a Gram matrix of low rank, and ``alpha``
        explodes once CG has converged
      - Serious
-     - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-36`` of its start
+     - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-24`` of its start
      - Model ``test_short_capture``; bench ``short_capture``
    * - R2-4
      - A low ``m_ref_tvalid`` does not show that the pass-through is empty

@@ -148,7 +148,9 @@ Capture
 
 A ``START`` packet starts an update. The capture begins at the first sample edge at
 which a reference beat is accepted after the start reaches the sample domain. Call
-that beat ``x(0)``. The capture takes:
+that beat ``x(0)``. The start reaches the sample domain within 16 sample cycles
+of the ``START`` response, so a beat sent later than that is ``x(0)`` or later. The
+capture takes:
 
 - ``x(-3)``, ``x(-2)``, ``x(-1)``: the last three reference beats accepted before
   ``x(0)`` (zero for beats not received since the sample reset), and

@@ -169,7 +169,7 @@ sign, bits 30:23 exponent ``E``, bits 22:0 fraction ``F``. ``E = 0`` is zero (th
 word is then all zero). Otherwise the value is ``(-1)^s * M * 2^(E-150)`` with
 ``M = 2^23 + F``. There are no subnormals, infinities or NaNs. Each operation ends in
 ``pack(s, M, X)``, which gives zero for ``X <= 0``, the largest magnitude
-(``E = 255``, ``F`` all ones) for ``X >= 256``, and otherwise ``(s, X, M - 2^23)``.
+(``E = 255``, ``F`` all ones) for ``X >= 256``, and otherwise ``(s, X, M - 2^23)``. A saturated result keeps its sign.
 Every operation truncates towards zero in the steps given.
 
 ``fmul(a, b)``
@@ -184,7 +184,8 @@ Every operation truncates towards zero in the steps given.
    ``S >= 2^27`` the result is ``pack(sA, S >> 4, EA + 1)``. Otherwise ``S`` is
    shifted left by the ``z >= 0`` that puts its leading one at bit 26, and the result
    is ``pack(sA, (S << z) >> 3, EA - z)``. ``fsub(a, b)`` is ``fadd`` with ``b``'s sign
-   inverted.
+   inverted. Because ``mB`` is truncated before a subtraction, the result can lie
+   one unit above the truncated exact difference, and ``d >= 27`` returns ``A``.
 
 ``i2f(v, s)``
    The value ``v * 2^s`` of a signed integer. Zero for ``v = 0``. With ``A = |v|``
@@ -193,7 +194,8 @@ Every operation truncates towards zero in the steps given.
 
 ``f2i(a, s, w)``
    The integer ``trunc(a / 2^s)`` with magnitude clamped to ``2^(w-1) - 1``:
-   ``M << (E - 150 - s)`` or ``M >> (150 + s - E)``, then the sign.
+   ``M << (E - 150 - s)`` or ``M >> (150 + s - E)``, then the sign, so the clamp is
+   symmetric.
 
 ``frecip(a)``
    For nonzero ``a``, ``Q = floor(2^47 / Ma)``. If ``Q < 2^24`` the result is
@@ -237,12 +239,14 @@ The algorithm, with every vector operation done per component:
       new ``p`` components, ``Ep = max(Ur + 1, uexp(beta) + Up_old + 2) + 1`` and
       ``rr = rr_new``.
    f. CG stops after this iteration when ``k = ITERATIONS - 1``, ``rr_new`` is zero,
-      or ``uexp(rr_new) < uexp(rr0) - 36``.
+      or ``uexp(rr_new) < uexp(rr0) - 24``.
 
 Stopping early holds ``x`` at its converged value. Without the rule, a capture shorter
 than 64 samples gives a Gram matrix of low rank, ``p'q`` falls to rounding residue,
 and ``alpha`` explodes. The iteration count reported in ``STATUS`` is the number of
-``x`` updates applied.
+``x`` updates applied. An all-zero correlation stops at step b with none applied.
+With the 18-bit direction and truncating arithmetic, ``rr`` falls by only ``2^25`` to
+``2^33`` at convergence, so the threshold is ``2^-24`` of the start.
 
 Memories
 --------
