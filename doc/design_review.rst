@@ -58,7 +58,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        ``p`` update
      - Serious
      - The first row group takes ``p_j`` from the sweep's write data through the
-       broadcast register; ``x`` updates from the same read
+       broadcast register; ``x`` updates in the residual sweep, when the ``p`` read port is free
      - Bench ``workload``: ``FIGURE cg_iteration_cycles`` against the limit and the
        solution against the model
    * - DR-07

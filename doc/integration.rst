@@ -83,7 +83,8 @@ Resets
 
 ``core_rst_n`` and ``smp_rst_n`` may be asserted at any time, alone or together, and
 must be held for at least 10 ns. What each does is in :doc:`interface`. At power-up
-assert both, so that the sample clock select returns to ``smp_a_clk``. After
+assert both together for at least 20 ns, so that the sample clock select returns to
+``smp_a_clk`` and the sample root starts. After
 ``core_rst_n`` rises, wait for the ``READY`` event before sending ``START``.
 
 Mode changes

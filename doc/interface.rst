@@ -479,5 +479,7 @@ domain in reset until after release.
 
 The minimum length of each reset pulse is 10 ns, about five periods of ``smp_b_clk``.
 That covers the two-stage synchronizer in the slowest domain and the edge that applies
-the internal reset. While the sample root is stopped by a switch, a sample reset takes
+the internal reset. At power-up both resets must be held together for at least 20 ns, because
+the clock select reaches the mux's gate enables through synchronizers in both source
+domains, and the sample root carries no defined clock until then. While the sample root is stopped by a switch, a sample reset takes
 effect at the root's next edge.

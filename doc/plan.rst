@@ -230,14 +230,13 @@ The algorithm, with every vector operation done per component:
    a. Product ``q = G p`` in the lanes, and ``pq = sum Re(conj(p_i) q_i)``.
    b. If ``pq`` is zero or negative, CG stops here.
    c. ``alpha = fmul(rr, frecip(pq))``.
-   d. Residual sweep: ``r_j = fsub(r_j, fmul(alpha, q_j))``; ``rr_new = sum |r_j|^2``;
+   d. Residual sweep: ``r_j = fsub(r_j, fmul(alpha, q_j))`` and
+      ``x_j = sat(x_j + f2i(fmul(alpha, p_j), -24, 32), 32)``; ``rr_new = sum |r_j|^2``;
       ``Ur`` the largest ``uexp`` of the new ``r`` components.
-   e. Solution and direction sweep, reading each old ``p_j`` once:
-      ``x_j = sat(x_j + f2i(fmul(alpha, p_j), -24, 32), 32)``, and unless CG stops
-      after this iteration, ``p_j = fadd(r_j, fmul(beta, p_j))`` with
-      ``beta = fmul(rr_new, frecip(rr))``. Then ``Up`` is the largest ``uexp`` of the
-      new ``p`` components, ``Ep = max(Ur + 1, uexp(beta) + Up_old + 2) + 1`` and
-      ``rr = rr_new``.
+   e. Unless CG stops after this iteration, direction sweep:
+      ``p_j = fadd(r_j, fmul(beta, p_j))`` with ``beta = fmul(rr_new, frecip(rr))``.
+      Then ``Up`` is the largest ``uexp`` of the new ``p`` components,
+      ``Ep = max(Ur + 1, uexp(beta) + Up_old + 2) + 1`` and ``rr = rr_new``.
    f. CG stops after this iteration when ``k = ITERATIONS - 1``, ``rr_new`` is zero,
       or ``uexp(rr_new) < uexp(rr0) - 24``.
 
