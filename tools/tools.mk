@@ -1,0 +1,12 @@
+# Tools of the flow
+
+SYNTHESIS := gatesyn
+PLACE_ROUTE := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Run the synthesis script
+SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
+
+# Run a layout stage script
+PNR_RUN = $(PLACE_ROUTE) -exit
