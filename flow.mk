@@ -1,0 +1,117 @@
+# Synthesis and layout through placement
+
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+DESIGN_TOP ?= dpd_estimator
+RTL_PACKAGE ?= rtl/dpd_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+MAIN_SDC ?= constraints/dpd_estimator_func_a.sdc
+MODES ?= func_a func_b shift
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+SYNTH_EFFORT ?= medium
+CELL_TABLE ?= build/synth/cells.txt
+
+# Slow-corner views, RVT first, memories last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_VTS ?= RVT LVT
+SLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+VT_TAG = $(patsubst %VT,%,$(1))
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Flops without a scan twin, cells that crowd the routing, and the scan, falling-edge and larger
+# clock-gate cells, which only the scan swap and the clock wrappers bring in
+DONT_USE = DFFHQx4* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# LANES, when given, replaces the package's default in a copy of the package
+ifneq ($(LANES),)
+SYNTH_PACKAGE := $(SYNTH_DIR)/dpd_pkg.sv
+else
+SYNTH_PACKAGE := $(RTL_PACKAGE)
+endif
+SYNTH_RTL = $(SYNTH_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
+
+# Rewrite a stage's stamp only when the content of its inputs or settings changes, so that a new
+# date alone starts no stage
+stamp = sha256sum $(2) | sed 's| .*||' > $(1).new; echo '$(3)' >> $(1).new; \
+    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: synth floorplan place early always
+
+always:
+
+# Synthesis
+
+$(SYNTH_DIR)/dpd_pkg.sv: $(RTL_PACKAGE) always
+	@mkdir -p $(@D)
+	sed -E 's/((local)?param(eter)? +(int +)?(unsigned +)?LANES *= *)[0-9]+/\1$(LANES)/' $< > $@.new
+	grep -Eq '(local)?param(eter)? +(int +)?(unsigned +)?LANES *= *$(LANES) *;' $@.new || { echo "synth: no LANES parameter in $<"; exit 1; }
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/inputs.stamp: $(SYNTH_PACKAGE) always
+	@mkdir -p $(@D)
+	@$(call stamp,$@,$(SYNTH_RTL) $(wildcard constraints/*) tools/synth.tcl,$(SYNTH_EFFORT) $(SLOW_LIBS) $(DONT_USE))
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.stamp
+	@echo "synth: $(words $(SYNTH_RTL)) files, lanes $(or $(LANES),as written)"
+	rm -rf $(SYNTH_DIR)/stages
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) DESIGN_TOP=$(DESIGN_TOP) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(SYNTH_RTL)" \
+	SYNTH_SDC=$(MAIN_SDC) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@python3 scripts/count_cells.py --usage $(SYNTH_DIR)/cell_usage.rpt --package $(SYNTH_PACKAGE) \
+	    --table $(CELL_TABLE)
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# Floorplan
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_LEFS="$(LEFS)" \
+    FLOW_LIBS="$(SLOW_LIBS)" FLOW_DONT_USE="$(DONT_USE)" FLOW_SDC=$(MAIN_SDC) FLOW_PLAN=$(FLOW_DIR)/plan.tcl
+
+$(FLOW_DIR)/floorplan.stamp: $(SYNTH_DIR)/$(DESIGN_TOP).v always
+	@mkdir -p $(@D)
+	@$(call stamp,$@,$< $(wildcard constraints/*) flow/plan.py flow/floorplan.tcl flow/libraries.tcl \
+	    flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl,$(LEFS) $(SLOW_LIBS) $(DONT_USE))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	@python3 flow/plan.py --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LEFS))) \
+	    --tcl $(FLOW_DIR)/plan.tcl --json $(FLOW_DIR)/plan.json
+	@echo "floorplan: running the floorplan stage"
+	@$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v $(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	@grep -E "^floorplan:|^scan:|utilization" $(FLOW_DIR)/floorplan.log
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+# Placement
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.odb always
+	@$(call stamp,$@,$(FLOW_DIR)/floorplan.def $(wildcard constraints/*) flow/place.tcl flow/scan_stitch.tcl \
+	    flow/libraries.tcl flow/report_mode.tcl,$(LEFS) $(SLOW_LIBS) $(DONT_USE) $(MODES))
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.stamp
+	@echo "place: running the placement stage"
+	@$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	@grep -E "^place:|^scan:" $(FLOW_DIR)/place.log
+	@for mode in $(MODES); do \
+	    $(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=constraints/dpd_estimator_$$mode.sdc $(PNR_RUN) flow/report_mode.tcl \
+	        > $(FLOW_DIR)/placed_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/placed_$$mode.log; exit 1; }; \
+	    grep "^timing:" $(FLOW_DIR)/placed_$$mode.log; \
+	done
+	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --plan $(FLOW_DIR)/plan.json $(addprefix --lef ,$(LEFS))
+
+place: $(FLOW_DIR)/placed.odb
+
+# Constraints and taps on the placed design
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+
+early: $(FLOW_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/early -j $(FLOW_THREADS)

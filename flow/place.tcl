@@ -1,0 +1,47 @@
+# Placement
+
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+read_db $flow_dir/floorplan.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Spread the cells, weighting late nets
+global_placement -timing_driven -density 0.62
+
+# Stitch sixteen chains, none mixing the two roots or ending on a first synchronizer stage
+set scan_chains 16
+set scan_no_tail {*_sync*.u_stage1}
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Put the sample mux beside the sample clock pins
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm smp_a_clk] getBPins] 0] getBBox]
+set x [$pin_box xMin]
+set y [expr {[[$block getCoreArea] yMin] + 4 * 270}]
+foreach inst [$block getInsts] {
+    if {[string match u_clk.u_smp_mux.u_* [$inst getName]] || [string match u_clk.u_smp_scan_mux.* [$inst getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+
+# Buffer the ports, then repair slew, load and fanout. The scan enable is under case analysis in
+# the main mode, so its net is named for repair, or it keeps every scan flop as a load.
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+report_design_area
+
+# Save the placed design
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $flow_dir/placed.odb
+write_def $flow_dir/placed.def
+write_verilog $flow_dir/placed.v
