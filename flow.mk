@@ -43,7 +43,7 @@ SYNTH_RTL = $(SYNTH_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
 stamp = sha256sum $(2) | sed 's| .*||' > $(1).new; echo '$(3)' >> $(1).new; \
     if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth floorplan place early always
+.PHONY: synth floorplan place early always picture
 
 always:
 
@@ -115,3 +115,13 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 
 early: $(FLOW_DIR)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
+
+# Layout picture of the placed design
+
+PICTURE_PNG ?= doc/images/placed.png
+
+picture: $(FLOW_DIR)/placed.odb
+	@mkdir -p $(dir $(PICTURE_PNG))
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+	@echo "picture: $(PICTURE_PNG)"

@@ -356,6 +356,17 @@ or to the end of the last ``x`` sweep, the longest) and ``FIGURE passthrough_cyc
 longest). The first two come from the ``PERF_GRAM`` and ``PERF_CG`` registers, which
 the bench holds against its own measurement of the whole update.
 
+Size and lane count
+-------------------
+
+The first synthesis (run 001 in ``runs/``) gave about 75,000 cells without lanes and
+12,500 for each lane, against the 80,000 placed cells planned at six lanes. The fixed
+part is larger than planned because of its registers: two banks of 64 basis terms and
+their selects to the lanes, the Gram store's word registers, the capture FIFOs and the
+pass-through stages, and the scalar unit's F32 datapath. ``LANES`` is therefore 3, the
+lowest in the range, and the corrected planned size is about 112,000 synthesized and
+133,000 placed cells. The core is then about 297 x 198 um at 63% utilization.
+
 Clocks and modes
 ----------------
 

@@ -2,7 +2,7 @@
 package dpd_pkg;
 
   // lane count, 3 to 8
-  parameter int LANES = 6;
+  parameter int LANES = 3;
 
   // sizes
   parameter int TERMS = 64;
