@@ -50,8 +50,8 @@ module dpd_array
   logic                       stream_last;
   logic [LANES-1:0]           sel_valid;
   logic [LANES-1:0]           sel_diag;
-  logic [LANES-1:0][5:0]      sel_a;
-  logic [LANES-1:0][5:0]      sel_b;
+  logic [LANES-1:0][TERMS-1:0] sel_a;
+  logic [LANES-1:0][TERMS-1:0] sel_b;
   logic [GRAM_BANKS-1:0]      bank_read;
   logic [GRAM_BANKS-1:0][7:0] bank_addr;
   logic [GRAM_BANKS-1:0][2:0] bank_lane;

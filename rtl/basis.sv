@@ -23,8 +23,8 @@ module dpd_basis
 
   input  logic [LANES-1:0]      sel_valid,
   input  logic [LANES-1:0]      sel_diag,
-  input  logic [LANES-1:0][5:0] sel_a,
-  input  logic [LANES-1:0][5:0] sel_b,
+  input  logic [LANES-1:0][TERMS-1:0] sel_a,
+  input  logic [LANES-1:0][TERMS-1:0] sel_b,
   output logic [LANES-1:0]      term_valid,
   output logic [LANES-1:0]      term_diag,
   output logic [LANES-1:0][63:0] term_data,
@@ -135,8 +135,20 @@ module dpd_basis
     end
   end
 
-  // Lane term selects
+  // Lane term selects, AND-OR over the one-hot selects
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0] pick_a;
+    logic [31:0] pick_b;
+
+    always_comb begin
+      pick_a = '0;
+      pick_b = '0;
+      for (int term = 0; term < TERMS; term++) begin
+        pick_a = pick_a | (current[term] & {32{sel_a[lane][term]}});
+        pick_b = pick_b | (current[term] & {32{sel_b[lane][term]}});
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         term_valid[lane] <= 1'b0;
@@ -145,19 +157,28 @@ module dpd_basis
         term_valid[lane] <= sel_valid[lane];
         term_diag[lane] <= sel_diag[lane];
       end
-      term_data[lane] <= {current[sel_b[lane]], current[sel_a[lane]]};
+      term_data[lane] <= {pick_b, pick_a};
     end
   end
 
-  // Correlation stream, one term a cycle
-  logic       stream_active;
-  logic [5:0] stream_index;
+  // Correlation stream, one term a cycle, selected by a one-hot copy of the index
+  logic             stream_active;
+  logic [5:0]       stream_index;
+  logic [TERMS-1:0] stream_hot;
+  logic [31:0]      stream_phi;
   logic       stream_first_hold;
   logic       stream_last_hold;
+
+  always_comb begin
+    stream_phi = '0;
+    for (int term = 0; term < TERMS; term++)
+      stream_phi = stream_phi | (current[term] & {32{stream_hot[term]}});
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_active <= 1'b0;
+      stream_hot <= '0;
       stream_index <= '0;
       corr_valid <= 1'b0;
       corr_first <= 1'b0;
@@ -169,8 +190,10 @@ module dpd_basis
       if (stream_start) begin
         stream_active <= 1'b1;
         stream_index <= '0;
+        stream_hot <= TERMS'(1);
       end else if (stream_active) begin
         stream_index <= stream_index + 6'd1;
+        stream_hot <= {stream_hot[TERMS-2:0], 1'b0};
         if (stream_index == 6'd63)
           stream_active <= 1'b0;
       end
@@ -183,7 +206,7 @@ module dpd_basis
 
     if (stream_active) begin
       corr_index <= stream_index;
-      corr_phi <= current[stream_index];
+      corr_phi <= stream_phi;
       corr_err <= current_error;
     end
   end

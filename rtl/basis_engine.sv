@@ -114,13 +114,19 @@ module dpd_basis_engine (
     end
   end
 
-  // Multiply
+  // Multiply in two stages: a by each byte of b, then the two parts added
   logic               operand_valid;
   logic [4:0]         operand_step;
   logic signed [15:0] mult_a0;
   logic signed [15:0] mult_b0;
   logic signed [15:0] mult_a1;
   logic signed [15:0] mult_b1;
+  logic               part_valid;
+  logic [4:0]         part_step;
+  logic signed [24:0] part0_low;
+  logic signed [23:0] part0_high;
+  logic signed [24:0] part1_low;
+  logic signed [23:0] part1_high;
   logic               product_valid;
   logic [4:0]         product_step;
   logic signed [31:0] product0;
@@ -129,19 +135,26 @@ module dpd_basis_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
+      part_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       operand_valid <= issuing;
-      product_valid <= operand_valid;
+      part_valid <= operand_valid;
+      product_valid <= part_valid;
     end
     operand_step <= step;
     mult_a0 <= operand_a0;
     mult_b0 <= operand_b0;
     mult_a1 <= operand_a1;
     mult_b1 <= operand_b1;
-    product_step <= operand_step;
-    product0 <= mult_a0 * mult_b0;
-    product1 <= mult_a1 * mult_b1;
+    part_step <= operand_step;
+    part0_low <= mult_a0 * $signed({1'b0, mult_b0[7:0]});
+    part0_high <= mult_a0 * $signed(mult_b0[15:8]);
+    part1_low <= mult_a1 * $signed({1'b0, mult_b1[7:0]});
+    part1_high <= mult_a1 * $signed(mult_b1[15:8]);
+    product_step <= part_step;
+    product0 <= (32'(part0_high) <<< 8) + 32'(part0_low);
+    product1 <= (32'(part1_high) <<< 8) + 32'(part1_low);
   end
 
   // Round each product, or their sum or difference
@@ -157,14 +170,14 @@ module dpd_basis_engine (
   logic [15:0]        rounded1;
   logic [17:0]        power_round;
   logic [15:0]        power_word;
+  logic [32:0]        gain_sum;
   logic [20:0]        gain_word;
 
   assign rounded0 = round15(33'(product0));
   assign rounded1 = round15(33'(product1));
   assign power_round = 18'((33'(product0) + 33'(product1) + 33'sd16384) >>> 15);
   assign power_word = power_round > 18'd32767 ? 16'd32767 : power_round[15:0];
-  assign gain_word = product_step == STEP_GAIN_I ? round12(33'(product0) - 33'(product1))
-                                                 : round12(33'(product0) + 33'(product1));
+  assign gain_word = round12(gain_sum);
 
   // Error from the beam sum and g*y
   logic signed [17:0] sum_i;
@@ -181,10 +194,13 @@ module dpd_basis_engine (
       return value[17:0];
   endfunction
 
-  assign sum_i = 18'(signed'(beam_i[0])) + 18'(signed'(beam_i[1]))
-               + 18'(signed'(beam_i[2])) + 18'(signed'(beam_i[3]));
-  assign sum_q = 18'(signed'(beam_q[0])) + 18'(signed'(beam_q[1]))
-               + 18'(signed'(beam_q[2])) + 18'(signed'(beam_q[3]));
+  // The sample holds still while the steps run, so its beam sum is registered early
+  always_ff @(posedge clk) begin
+    sum_i <= 18'(signed'(beam_i[0])) + 18'(signed'(beam_i[1]))
+           + 18'(signed'(beam_i[2])) + 18'(signed'(beam_i[3]));
+    sum_q <= 18'(signed'(beam_q[0])) + 18'(signed'(beam_q[1]))
+           + 18'(signed'(beam_q[2])) + 18'(signed'(beam_q[3]));
+  end
   assign error_i = 22'(sum_i) - 22'(signed'(gain_y_i));
   assign error_q = 22'(sum_q) - 22'(signed'(gain_y_q));
 
@@ -204,6 +220,30 @@ module dpd_basis_engine (
       write_offset = product_step[3:0];
   end
 
+  // Form g*y a cycle after its products, to write it rounded one cycle later
+  logic gain_i_ready;
+  logic gain_q_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_i_ready <= 1'b0;
+      gain_q_ready <= 1'b0;
+    end else begin
+      gain_i_ready <= product_valid && product_step == STEP_GAIN_I;
+      gain_q_ready <= product_valid && product_step == STEP_GAIN_Q;
+    end
+
+    if (product_step == STEP_GAIN_I)
+      gain_sum <= 33'(product0) - 33'(product1);
+    else
+      gain_sum <= 33'(product0) + 33'(product1);
+
+    if (gain_i_ready)
+      gain_y_i <= gain_word;
+    if (gain_q_ready)
+      gain_y_q <= gain_word;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       done <= 1'b0;
@@ -213,11 +253,7 @@ module dpd_basis_engine (
     if (product_valid) begin
       if (product_step < STEP_GAIN_I)
         power[write_offset[1:0]] <= power_word;
-      else if (product_step == STEP_GAIN_I)
-        gain_y_i <= gain_word;
-      else if (product_step == STEP_GAIN_Q)
-        gain_y_q <= gain_word;
-      else if (product_step < STEP_FOURTH)
+      else if (product_step >= STEP_CUBIC && product_step < STEP_FOURTH)
         cubic[write_offset[1:0]] <= {rounded1, rounded0};
       else if (product_step < STEP_CROSS) begin
         fourth[{write_offset[0], 1'b0}] <= rounded0;

@@ -22,8 +22,8 @@ module dpd_build_control
 
   output logic [LANES-1:0]           sel_valid,
   output logic [LANES-1:0]           sel_diag,
-  output logic [LANES-1:0][5:0]      sel_a,
-  output logic [LANES-1:0][5:0]      sel_b,
+  output logic [LANES-1:0][TERMS-1:0] sel_a,
+  output logic [LANES-1:0][TERMS-1:0] sel_b,
 
   output logic [GRAM_BANKS-1:0]      bank_read,
   output logic [GRAM_BANKS-1:0][7:0] bank_addr,
@@ -72,6 +72,7 @@ module dpd_build_control
   logic [10:0] length;
   logic [9:0]  sample;
   logic [9:0]  cycle;
+  logic        cycle_zero;
   logic [1:0]  job_count;
   logic        job_ready;
   logic [3:0]  finish_count;
@@ -103,6 +104,7 @@ module dpd_build_control
       length <= '0;
       sample <= '0;
       cycle <= '0;
+      cycle_zero <= 1'b1;
       finish_count <= '0;
       stream_first <= 1'b0;
       stream_last <= 1'b0;
@@ -145,13 +147,15 @@ module dpd_build_control
         WAIT: begin
           if (phase && job_ready) begin
             cycle <= '0;
+            cycle_zero <= 1'b1;
             state <= RUN;
           end
         end
 
         RUN: begin
           cycle <= cycle + 10'd1;
-          if (cycle == '0) begin
+          cycle_zero <= 1'b0;
+          if (cycle_zero) begin
             term_shift <= 1'b1;
             stream_start <= 1'b1;
             stream_first <= sample == '0;
@@ -170,6 +174,7 @@ module dpd_build_control
             end else begin
               sample <= sample + 10'd1;
               cycle <= '0;
+              cycle_zero <= 1'b1;
               if (!job_ready)
                 state <= WAIT;
             end
@@ -200,13 +205,13 @@ module dpd_build_control
   logic [GRAM_BANKS-1:0][2:0] slot_lane;
 
   assign slot_issue = state == RUN && !cycle[0];
-  assign slot_k = cycle == '0 ? '0 : next_k;
+  assign slot_k = cycle_zero ? '0 : next_k;
 
   for (genvar bank = 0; bank < GRAM_BANKS; bank++) begin : g_walk
     assign slot_lane[bank] = 3'(bank) - slot_k[2:0];
     assign slot_read[bank] = int'(slot_lane[bank]) < LANES
                              && slot_k + 11'(slot_lane[bank]) < 11'(GRAM_WORDS);
-    assign walk_now[bank] = cycle == '0 ? '0 : walk_count[bank];
+    assign walk_now[bank] = cycle_zero ? '0 : walk_count[bank];
     assign slot_addr[bank] = WALK[(bank * BANK_WORDS + int'(walk_now[bank])) * 8 +: 8];
 
     always_ff @(posedge clk) begin
@@ -243,7 +248,7 @@ module dpd_build_control
   logic                       slot_zero;
   logic                       sample_end;
 
-  assign slot_zero = slot_issue && cycle == '0;
+  assign slot_zero = slot_issue && cycle_zero;
   assign sample_end = state == FINISH && finish_count == '0;
 
   always_ff @(posedge clk) begin
@@ -282,7 +287,7 @@ module dpd_build_control
     end
   end
 
-  // Term selects: entry 0 in the first cycle of a slot, entry 1 in the second
+  // Term selects, one-hot: entry 0 in the first cycle of a slot, entry 1 in the second
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
     logic [2:0] bank;
     logic [5:0] row;
@@ -302,8 +307,8 @@ module dpd_build_control
         sel_valid[lane] <= p1_valid && p1_read[bank];
         sel_diag[lane] <= phase && diagonal;
       end
-      sel_a[lane] <= row;
-      sel_b[lane] <= {column, !phase || diagonal};
+      sel_a[lane] <= TERMS'(1) << row;
+      sel_b[lane] <= TERMS'(1) << {column, !phase || diagonal};
     end
   end
 

@@ -179,7 +179,6 @@ module dpd_gram_store
 
     for (genvar part = 0; part < 4; part++) begin : g_add
       logic [22:0] increment;
-      logic [31:0] old;
       logic [32:0] wide;
 
       if (part < 2) begin : g_entry0
@@ -188,9 +187,10 @@ module dpd_gram_store
         assign increment = entry1[23*(part-2) +: 23];
       end
 
-      assign old = stage3_first ? '0 : read_word[bank][32*part +: 32];
-      assign wide = 33'(signed'(old)) + 33'(signed'(increment));
-      assign total[part] = wide[32] == wide[31] ? wide[31:0] : {wide[32], {31{!wide[32]}}};
+      // Select the first sample after the adder, so the flag stays off the carry path
+      assign wide = 33'(signed'(read_word[bank][32*part +: 32])) + 33'(signed'(increment));
+      assign total[part] = stage3_first ? 32'(signed'(increment))
+                         : wide[32] == wide[31] ? wide[31:0] : {wide[32], {31{!wide[32]}}};
     end
 
     always_ff @(posedge clk) begin

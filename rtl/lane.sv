@@ -166,8 +166,9 @@ module dpd_lane
   logic [ACC_W-1:0] next_re;
   logic [ACC_W-1:0] next_im;
 
-  assign next_re = (m2_first ? '0 : acc_re) + ACC_W'(sum_re);
-  assign next_im = (m2_first ? '0 : acc_im) + ACC_W'(sum_im);
+  // Select the first column after the adder, so the flag stays off the carry path
+  assign next_re = m2_first ? ACC_W'(sum_re) : acc_re + ACC_W'(sum_re);
+  assign next_im = m2_first ? ACC_W'(sum_im) : acc_im + ACC_W'(sum_im);
 
   always_ff @(posedge clk) begin
     if (m2_valid) begin
