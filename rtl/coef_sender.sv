@@ -30,6 +30,10 @@ module dpd_coef_sender (
   logic        out_free;
   logic [2:0]  held;
   logic        issue;
+  logic        issue_free;
+  logic        issue_on_pop;
+  logic [5:0]  following_addr;
+  logic        last_issue;
 
   // Gate the pin valid after its register, so that it falls at the edge that applies the reset.
   assign m_coef_valid = out_valid && !rst;
@@ -39,7 +43,14 @@ module dpd_coef_sender (
   // Read ahead only while every word in flight still has a place. A read lands two edges after it
   // is issued, in the pin register or in one of two spare registers.
   assign held = {2'd0, out_valid} + {2'd0, spare_valid[0]} + {2'd0, spare_valid[1]} + {2'd0, x_rd_en} + {2'd0, arriving};
-  assign issue = more && ((held <= 3'd2) || ((held == 3'd3) && pop));
+  assign issue_free = more && (held <= 3'd2);
+  assign issue_on_pop = more && (held == 3'd3) && out_valid && !rst;
+
+  // finish the issue with the ready pin alone
+  assign issue = issue_free || (issue_on_pop && m_coef_ready);
+
+  assign following_addr = next_addr + 6'd1;
+  assign last_issue = next_addr == 6'd63;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -59,8 +70,8 @@ module dpd_coef_sender (
         next_addr <= 6'd0;
       end else begin
         if (issue) begin
-          next_addr <= next_addr + 6'd1;
-          if (next_addr == 6'd63) begin
+          next_addr <= following_addr;
+          if (last_issue) begin
             more <= 1'b0;
           end
         end

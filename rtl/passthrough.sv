@@ -43,7 +43,10 @@ module dpd_passthrough (
   assign input_open = !smp_rst && !core_rst_smp;
   assign s_ref_tready = west_ready && input_open;
   assign m_ref_tvalid = east_valid && !smp_rst;
-  assign east_ready = m_ref_tready && !smp_rst;
+
+  // Take the east ready straight from the pin. The stage registers are reset anyway, and the
+  // gated m_ref_tvalid keeps a transfer from completing during the reset.
+  assign east_ready = m_ref_tready;
 
   // west pins
   dpd_skid_stage #(
@@ -107,9 +110,10 @@ module dpd_passthrough (
     .empty     (stage_empty[3])
   );
 
-  // east pins
+  // east pins, with an enable tree per byte
   dpd_skid_stage #(
-    .WIDTH (128)
+    .WIDTH  (128),
+    .SLICES (16)
   ) u_stage_4 (
     .clk       (clk),
     .rst       (smp_rst),

@@ -1,6 +1,6 @@
 // Response and event queue
 module dpd_response_queue #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -18,49 +18,79 @@ module dpd_response_queue #(
   input  logic        m_cfg_ready
 );
 
-  logic [31:0] slot [DEPTH];
-  logic [2:0]  count;
-  logic        head_valid;
-  logic        pop;
-  logic [2:0]  kept;
-  logic [2:0]  response_position;
-  logic [2:0]  data_position;
-  logic [2:0]  count_next;
+  localparam int PW = $clog2(DEPTH);
 
-  // The head slot is the pin register, and its valid falls with the reset.
+  logic [31:0]   slot [DEPTH];
+  logic [PW-1:0] write_pointer;
+  logic [PW-1:0] read_pointer;
+  logic [PW-1:0] stored;
+  logic [PW-1:0] response_pointer;
+  logic [PW-1:0] data_pointer;
+  logic [PW-1:0] write_next;
+  logic          arriving;
+  logic [31:0]   first_word;
+  logic          refill;
+  logic [31:0]   refill_word;
+  logic          head_valid;
+  logic          head_free;
+  logic          pop;
+
+  // Gate the pin valid after its register, so that it falls with the reset.
   assign m_cfg_valid = head_valid && !rst;
-  assign m_cfg_data = slot[0];
   assign pop = m_cfg_valid && m_cfg_ready;
 
-  // place new words behind the kept ones, an event ahead of a response made in the same cycle
-  assign kept = count - {2'd0, pop};
-  assign response_position = kept + {2'd0, event_valid};
-  assign data_position = response_position + {2'd0, response_valid};
-  assign count_next = data_position + {2'd0, data_valid};
-  assign idle_next = (kept == 3'd0) && !event_valid;
+  // The pin register is refilled from the ring, so m_cfg_ready only enables the pin register
+  // and the read pointer. Every new word is written to the ring, even one that goes straight
+  // to the pin register, which then skips it with the read pointer.
+  assign head_free = !head_valid || m_cfg_ready;
+  assign stored = write_pointer - read_pointer;
+
+  // place new words in order, an event ahead of a response made in the same cycle
+  assign response_pointer = write_pointer + PW'(event_valid);
+  assign data_pointer = response_pointer + PW'(response_valid);
+  assign write_next = data_pointer + PW'(data_valid);
+  assign arriving = event_valid || response_valid || data_valid;
+  assign first_word = event_valid ? event_word : (response_valid ? response_word : data_word);
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < DEPTH; position++) begin
-      if (event_valid && (kept == position[2:0])) begin
+      if (event_valid && (write_pointer == PW'(position))) begin
         slot[position] <= event_word;
-      end else if (response_valid && (response_position == position[2:0])) begin
+      end else if (response_valid && (response_pointer == PW'(position))) begin
         slot[position] <= response_word;
-      end else if (data_valid && (data_position == position[2:0])) begin
+      end else if (data_valid && (data_pointer == PW'(position))) begin
         slot[position] <= data_word;
-      end else if (pop && (position < DEPTH - 1)) begin
-        slot[position] <= slot[position + 1];
       end
+    end
+  end
+
+  // choose the next pin word ahead of the ready
+  assign refill = (stored != '0) || arriving;
+  assign refill_word = (stored != '0) ? slot[read_pointer] : first_word;
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      m_cfg_data <= refill_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 3'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       head_valid <= 1'b0;
     end else begin
-      count <= count_next;
-      head_valid <= count_next != 3'd0;
+      write_pointer <= write_next;
+      if (head_free) begin
+        head_valid <= refill;
+        if (refill) begin
+          read_pointer <= read_pointer + PW'(1);
+        end
+      end
     end
   end
+
+  // nothing kept after this edge and no event arriving
+  assign idle_next = (stored == '0) && (!head_valid || pop) && !event_valid;
 
 endmodule

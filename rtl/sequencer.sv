@@ -185,7 +185,7 @@ module dpd_sequencer
   end
 
   dpd_response_queue #(
-    .DEPTH (6)
+    .DEPTH (8)
   ) u_queue (
     .clk            (clk),
     .rst            (rst),
