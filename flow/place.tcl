@@ -8,6 +8,36 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Hold each pass-through stage in a band of its channel at the height of the reference pins, so
+# that every hop stays short. The placer keeps other cells out of such a band, so it stays small.
+source $::env(FLOW_PLAN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_height 16.0
+set pin_y {}
+foreach port {s_ref_tvalid m_ref_tvalid} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set band_low [expr {round(([tcl::mathop::+ {*}$pin_y] / 2.0 - $band_height / 2.0) * $dbu)}]
+set band_high [expr {$band_low + round($band_height * $dbu)}]
+set stage 0
+foreach channel {west capture lanes_low lanes_high east} {
+    lassign $region($channel) x_low x_high
+    set guide [odb::dbRegion_create $block pass_stage_$stage]
+    odb::dbBox_create $guide [expr {round($x_low * $dbu)}] $band_low [expr {round($x_high * $dbu)}] $band_high
+    set members [odb::dbGroup_create $guide pass_stage_$stage]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match u_pass.u_stage_$stage.* [$inst getName]]} {
+            $members addInst $inst
+            incr count
+        }
+    }
+    puts "place: pass-through stage $stage, $count cells, held in the $channel channel"
+    incr stage
+}
+
 # Spread the cells, weighting late nets
 global_placement -timing_driven -density 0.62
 
@@ -17,7 +47,6 @@ set scan_no_tail {*_sync*.u_stage1}
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Put the sample mux beside the sample clock pins
-set block [ord::get_db_block]
 set pin_box [[lindex [[$block findBTerm smp_a_clk] getBPins] 0] getBBox]
 set x [$pin_box xMin]
 set y [expr {[[$block getCoreArea] yMin] + 4 * 270}]
@@ -34,6 +63,9 @@ foreach inst [$block getInsts] {
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Repair setup on the placed netlist
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 report_design_area

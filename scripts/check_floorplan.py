@@ -280,7 +280,7 @@ def check_scan(check, design, masters):
         return None
 
     def through_buffers(net, pin):
-        """Readers on a pin, also behind buffers that repair put on the net"""
+        """Readers on a pin, also behind buffers and inverters that repair put on the net"""
         found = []
         nets = [net]
         for _ in range(10):
@@ -290,7 +290,7 @@ def check_scan(check, design, masters):
                     master = design["components"][instance]["master"]
                     if reader_pin == pin:
                         found.append((instance, reader_pin))
-                    elif re.match(r"^(BUF|HB)", master):
+                    elif re.match(r"^(BUF|HB|INV|CKINV)", master):
                         following.append(net_of.get((instance, "Y")))
             if not following:
                 break
