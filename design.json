@@ -102,12 +102,11 @@
    "+test=switch",
    "+test=reset_core",
    "+test=reset_smp",
-   "+test=reset_both",
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
    "+test=backpressure",
    "+test=capture_limits",
    "+test=packets",
-   "+test=two_updates",
-   "+test=short_capture"
+   "+test=two_updates"
   ]
  },
  "spec": "doc/plan.rst",

@@ -97,7 +97,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Six row sums want the ``q`` write port in one cycle
      - Minor
      - Each lane holds its sum; they drain one a cycle during the next group
-     - Bench ``workload`` and ``short_capture`` against the model
+     - Bench ``workload`` and ``two_updates`` against the model
    * - DR-14
      - Only M6 crosses a macro column east to west
      - Minor
@@ -130,7 +130,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        explodes once CG has converged
      - Serious
      - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-24`` of its start
-     - Model ``test_short_capture``; bench ``short_capture``
+     - Model ``test_short_capture``; bench ``workload`` (case ``n16_d3_stop``)
    * - R2-4
      - A low ``m_ref_tvalid`` does not show that the pass-through is empty
      - Serious

@@ -1,0 +1,1544 @@
+// dpd_estimator testbench
+
+`timescale 1ns/1ps
+
+module dpd_estimator_tb;
+
+  localparam logic [3:0] WRITE  = 4'h1;
+  localparam logic [3:0] READ   = 4'h2;
+  localparam logic [3:0] START  = 4'h3;
+  localparam logic [3:0] LOAD   = 4'h4;
+  localparam logic [3:0] SWITCH = 4'h5;
+  localparam logic [3:0] RESUME = 4'h6;
+
+  localparam logic [3:0] OK          = 4'd0;
+  localparam logic [3:0] BUSY        = 4'd1;
+  localparam logic [3:0] MALFORMED   = 4'd2;
+  localparam logic [3:0] UNKNOWN     = 4'd3;
+  localparam logic [3:0] BAD_ADDRESS = 4'd4;
+  localparam logic [3:0] BAD_VALUE   = 4'd5;
+
+  localparam logic [3:0] UPDATE_DONE    = 4'd1;
+  localparam logic [3:0] UPDATE_ABORTED = 4'd2;
+  localparam logic [3:0] SWITCH_DONE    = 4'd3;
+  localparam logic [3:0] READY          = 4'd4;
+
+  localparam logic [7:0] ID          = 8'h00;
+  localparam logic [7:0] CAPTURE_LEN = 8'h01;
+  localparam logic [7:0] DELAY       = 8'h02;
+  localparam logic [7:0] GAIN        = 8'h03;
+  localparam logic [7:0] ITERATIONS  = 8'h04;
+  localparam logic [7:0] STATUS      = 8'h05;
+  localparam logic [7:0] UPDATES     = 8'h06;
+  localparam logic [7:0] PERF_GRAM   = 8'h07;
+  localparam logic [7:0] PERF_CG     = 8'h08;
+  localparam logic [7:0] PERF_UPDATE = 8'h09;
+
+  localparam logic [63:0] ONE = 64'h0000_0000_0100_0000;
+
+  // Clocks
+  logic core_clk;
+  logic smp_a_clk;
+  logic smp_b_clk;
+  logic scan_clk;
+
+  bench_clocks u_clocks (
+    .core_clk  (core_clk),
+    .smp_a_clk (smp_a_clk),
+    .smp_b_clk (smp_b_clk),
+    .scan_clk  (scan_clk)
+  );
+
+  // Neighbour clocks, and a copy of the block's sample root as the bench expects it
+  logic precoder_select_b = 1'b0;
+  logic receiver_select_b = 1'b0;
+  logic actuator_select_b = 1'b0;
+  logic root_select_b     = 1'b0;
+  logic precoder_clk;
+  logic receiver_clk;
+  logic actuator_clk;
+  logic root_clk;
+  logic precoder_on_b;
+  logic receiver_on_b;
+  logic actuator_on_b;
+  logic root_on_b;
+
+  neighbour_clock u_precoder_clock (.smp_a_clk(smp_a_clk), .smp_b_clk(smp_b_clk), .select_b(precoder_select_b), .clk(precoder_clk), .selected_b(precoder_on_b));
+  neighbour_clock u_receiver_clock (.smp_a_clk(smp_a_clk), .smp_b_clk(smp_b_clk), .select_b(receiver_select_b), .clk(receiver_clk), .selected_b(receiver_on_b));
+  neighbour_clock u_actuator_clock (.smp_a_clk(smp_a_clk), .smp_b_clk(smp_b_clk), .select_b(actuator_select_b), .clk(actuator_clk), .selected_b(actuator_on_b));
+  neighbour_clock u_root_clock     (.smp_a_clk(smp_a_clk), .smp_b_clk(smp_b_clk), .select_b(root_select_b),     .clk(root_clk),     .selected_b(root_on_b));
+
+  // Design ports
+  logic         core_rst_n = 1'b0;
+  logic         smp_rst_n  = 1'b0;
+  logic [127:0] s_ref_tdata;
+  logic         s_ref_tvalid;
+  logic         s_ref_tready;
+  logic [31:0]  s_obs_tdata;
+  logic         s_obs_tvalid;
+  logic         s_obs_tready;
+  logic [127:0] m_ref_tdata;
+  logic         m_ref_tvalid;
+  logic         m_ref_tready;
+  logic [5:0]   m_coef_addr;
+  logic [63:0]  m_coef_data;
+  logic         m_coef_last;
+  logic         m_coef_valid;
+  logic         m_coef_ready;
+  logic [31:0]  s_cfg_data;
+  logic         s_cfg_valid;
+  logic         s_cfg_ready;
+  logic [31:0]  m_cfg_data;
+  logic         m_cfg_valid;
+  logic         m_cfg_ready;
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  dpd_estimator dut (
+    .core_clk     (core_clk),
+    .smp_a_clk    (smp_a_clk),
+    .smp_b_clk    (smp_b_clk),
+    .scan_clk     (scan_clk),
+    .core_rst_n   (core_rst_n),
+    .smp_rst_n    (smp_rst_n),
+    .s_ref_tdata  (s_ref_tdata),
+    .s_ref_tvalid (s_ref_tvalid),
+    .s_ref_tready (s_ref_tready),
+    .s_obs_tdata  (s_obs_tdata),
+    .s_obs_tvalid (s_obs_tvalid),
+    .s_obs_tready (s_obs_tready),
+    .m_ref_tdata  (m_ref_tdata),
+    .m_ref_tvalid (m_ref_tvalid),
+    .m_ref_tready (m_ref_tready),
+    .m_coef_addr  (m_coef_addr),
+    .m_coef_data  (m_coef_data),
+    .m_coef_last  (m_coef_last),
+    .m_coef_valid (m_coef_valid),
+    .m_coef_ready (m_coef_ready),
+    .s_cfg_data   (s_cfg_data),
+    .s_cfg_valid  (s_cfg_valid),
+    .s_cfg_ready  (s_cfg_ready),
+    .m_cfg_data   (m_cfg_data),
+    .m_cfg_valid  (m_cfg_valid),
+    .m_cfg_ready  (m_cfg_ready),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Neighbours
+  precoder_source u_precoder (
+    .clk          (precoder_clk),
+    .s_ref_tdata  (s_ref_tdata),
+    .s_ref_tvalid (s_ref_tvalid),
+    .s_ref_tready (s_ref_tready)
+  );
+
+  observation_source u_receiver (
+    .clk          (receiver_clk),
+    .s_obs_tdata  (s_obs_tdata),
+    .s_obs_tvalid (s_obs_tvalid),
+    .s_obs_tready (s_obs_tready)
+  );
+
+  actuator_sink u_actuator (
+    .clk          (actuator_clk),
+    .ref_clk      (precoder_clk),
+    .smp_rst_n    (smp_rst_n),
+    .s_ref_tdata  (s_ref_tdata),
+    .s_ref_tvalid (s_ref_tvalid),
+    .s_ref_tready (s_ref_tready),
+    .m_ref_tdata  (m_ref_tdata),
+    .m_ref_tvalid (m_ref_tvalid),
+    .m_ref_tready (m_ref_tready)
+  );
+
+  coefficient_sink u_coefficients (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .m_coef_addr  (m_coef_addr),
+    .m_coef_data  (m_coef_data),
+    .m_coef_last  (m_coef_last),
+    .m_coef_valid (m_coef_valid),
+    .m_coef_ready (m_coef_ready)
+  );
+
+  config_driver u_config (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .s_cfg_data  (s_cfg_data),
+    .s_cfg_valid (s_cfg_valid),
+    .s_cfg_ready (s_cfg_ready),
+    .m_cfg_data  (m_cfg_data),
+    .m_cfg_valid (m_cfg_valid),
+    .m_cfg_ready (m_cfg_ready)
+  );
+
+  // Checkers
+  logic checking       = 1'b0;
+  logic root_switching = 1'b0;
+  bit   inputs_closed  = 1'b0;
+  bit   pause_expected = 1'b0;
+
+  reset_checker u_core_reset (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .enabled  (checking),
+    .domain   (0),
+    .held_low ({s_cfg_ready, m_cfg_valid, m_coef_valid})
+  );
+
+  reset_checker u_sample_reset (
+    .clk      (root_clk),
+    .rst_n    (smp_rst_n),
+    .enabled  (checking),
+    .domain   (1),
+    .held_low ({s_ref_tready, s_obs_tready, m_ref_tvalid})
+  );
+
+  reset_checker u_core_reset_sample (
+    .clk      (root_clk),
+    .rst_n    (core_rst_n),
+    .enabled  (checking),
+    .domain   (2),
+    .held_low ({s_ref_tready, s_obs_tready, 1'b0})
+  );
+
+  edge_checker u_edges (
+    .core_clk     (core_clk),
+    .smp_a_clk    (smp_a_clk),
+    .smp_b_clk    (smp_b_clk),
+    .enabled      (checking),
+    .select_b     (root_on_b),
+    .switching    (root_switching),
+    .s_cfg_ready  (s_cfg_ready),
+    .m_cfg_valid  (m_cfg_valid),
+    .m_coef_valid (m_coef_valid),
+    .s_ref_tready (s_ref_tready),
+    .s_obs_tready (s_obs_tready),
+    .m_ref_tvalid (m_ref_tvalid),
+    .m_ref_tdata  (m_ref_tdata)
+  );
+
+  stream_checker u_ref_stream (
+    .clk     (root_clk),
+    .rst_n   (smp_rst_n),
+    .enabled (checking),
+    .stream  (0),
+    .valid   (m_ref_tvalid),
+    .ready   (m_ref_tready),
+    .data    (m_ref_tdata)
+  );
+
+  stream_checker u_coef_stream (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .enabled (checking),
+    .stream  (1),
+    .valid   (m_coef_valid),
+    .ready   (m_coef_ready),
+    .data    ({57'd0, m_coef_last, m_coef_addr, m_coef_data})
+  );
+
+  stream_checker u_cfg_stream (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .enabled (checking),
+    .stream  (2),
+    .valid   (m_cfg_valid),
+    .ready   (m_cfg_ready),
+    .data    ({96'd0, m_cfg_data})
+  );
+
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (!finished)
+      $display("BENCH ERROR %0.3f ns: %s", $realtime, message);
+    if (errors >= 30 && !finished)
+      finish_run();
+  endfunction
+
+  // Keep the sample handshakes stopped through a switch
+  always @(s_ref_tready or s_obs_tready or m_ref_tvalid or inputs_closed or pause_expected) begin
+    if (checking && inputs_closed && (s_ref_tready !== 1'b0 || s_obs_tready !== 1'b0))
+      fail("input ready high during a clock switch");
+    if (checking && pause_expected && m_ref_tvalid !== 1'b0)
+      fail("m_ref_tvalid high during the pause");
+  end
+
+  // Scan outputs stay 0 in functional use
+  always @(posedge core_clk) begin
+    if (checking && scan_out !== 16'd0)
+      fail($sformatf("scan_out %h with scan_en low", scan_out));
+  end
+
+  // Trace the handshake outputs on request
+  always @(s_ref_tready or s_obs_tready or m_ref_tvalid or s_cfg_ready or m_cfg_valid or m_coef_valid or core_rst_n or smp_rst_n)
+    if ($test$plusargs("trace_ports"))
+      $display("trace: %0.3f ns rst %b%b s_ref_tready %b s_obs_tready %b m_ref_tvalid %b s_cfg_ready %b m_cfg_valid %b m_coef_valid %b",
+               $realtime, core_rst_n, smp_rst_n, s_ref_tready, s_obs_tready, m_ref_tvalid, s_cfg_ready, m_cfg_valid, m_coef_valid);
+
+  realtime obs_ready_fall_time = -1.0;
+  always @(negedge s_obs_tready)
+    obs_ready_fall_time = $realtime;
+
+  // Case data
+  logic [31:0]  case_settings[16];
+  logic [127:0] case_reference[1280];
+  logic [31:0]  case_observation[1280];
+  logic [63:0]  case_initial[64];
+  logic [63:0]  case_expected[64];
+  int           case_length;
+  int           case_delay;
+  logic [31:0]  case_gain;
+  int           case_iterations;
+  int           case_applied;
+  bit           case_stopped_early;
+  bit           case_has_initial;
+
+  // Figures
+  int      lanes = 0;
+  int      worst_gram = 0;
+  int      worst_cg = 0;
+  int      updates_checked = 0;
+  longint  capture_end_cycle = 0;
+  longint  start_response_cycle = 0;
+  int      passthrough_worst = 0;
+  string   test;
+
+  task automatic wait_root(input int cycles);
+    repeat (cycles) @(posedge root_clk);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit sample, input real length_ns);
+    #0.013;
+    $display("bench: %0.3f ns %s%sreset for %0.1f ns", $realtime, core ? "core " : "", sample ? "sample " : "", length_ns);
+    if (core)
+      core_rst_n = 1'b0;
+    if (sample)
+      smp_rst_n = 1'b0;
+    #(length_ns);
+    if (core)
+      core_rst_n = 1'b1;
+    if (sample)
+      smp_rst_n = 1'b1;
+  endtask
+
+  // Empty the pass-through of stalled beats, then stream freely
+  task automatic settle_traffic();
+    traffic(1'b0, 0, 0);
+    wait_root(20);
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+  endtask
+
+  task automatic select_neighbours(input bit b);
+    precoder_select_b = b;
+    receiver_select_b = b;
+    actuator_select_b = b;
+  endtask
+
+  // Check the identity vector and READY after a core reset
+  task automatic expect_ready_now(input string when);
+    logic [19:0] argument;
+    int unsigned sends;
+    sends = u_coefficients.sends;
+    u_config.wait_event(READY, 20000, argument);
+    if (!u_config.event_found) begin
+      fail($sformatf("no READY after %s", when));
+      finish_run();
+    end
+    if (u_coefficients.sends == sends)
+      fail($sformatf("no coefficient send before READY (%s)", when));
+    for (int i = 0; i < 64; i++) begin
+      if (u_coefficients.live[i] !== ((i % 12 == 0 && i < 48) ? ONE : 64'd0))
+        fail($sformatf("identity entry %0d is %h (%s)", i, u_coefficients.live[i], when));
+    end
+    $display("bench: identity vector sent and READY after %s", when);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    smp_rst_n  = 1'b0;
+    #5.0;
+    checking = 1'b1;
+    u_actuator.enabled     = 1'b1;
+    u_coefficients.enabled = 1'b1;
+    u_config.enabled       = 1'b1;
+    #15.0;
+    smp_rst_n = 1'b1;
+    #3.3;
+    core_rst_n = 1'b1;
+    u_receiver.enabled = 1'b1;
+    expect_ready("power-up");
+  endtask
+
+  task automatic traffic(input bit on, input int gap_percent, input int stall_percent);
+    u_precoder.filler        = on;
+    u_precoder.gap_percent   = gap_percent;
+    u_actuator.stall_percent = stall_percent;
+  endtask
+
+  task automatic read_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    u_config.read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %h, expected %h", what, value, expected));
+  endtask
+
+  // Load one update of a case written by the reference model's generator
+  task automatic load_case(input string name, input int update);
+    string prefix;
+    prefix = {"tests/cases/update/", name, "/"};
+    case_settings = '{default: '0};
+    $readmemh({prefix, "settings.hex"}, case_settings);
+    case_length        = int'(case_settings[0]);
+    case_delay         = int'(case_settings[1]);
+    case_gain          = case_settings[2];
+    case_iterations    = int'(case_settings[3]);
+    case_has_initial   = case_settings[5][0];
+    case_applied       = int'(case_settings[6 + 2 * update]);
+    case_stopped_early = case_settings[7 + 2 * update][0];
+    $readmemh($sformatf("%sref%0d.hex", prefix, update), case_reference, 0, case_length + case_delay + 2);
+    $readmemh($sformatf("%sobs%0d.hex", prefix, update), case_observation, 0, case_length + case_delay - 1);
+    $readmemh($sformatf("%scoef%0d.hex", prefix, update), case_expected);
+    for (int i = 0; i < 64; i++)
+      case_initial[i] = (i % 12 == 0 && i < 48) ? ONE : 64'd0;
+    if (case_has_initial)
+      $readmemh({prefix, "x0.hex"}, case_initial);
+    $display("bench: case %s update %0d, N %0d, d %0d, GAIN %h, %0d iterations, %0d applied",
+             name, update, case_length, case_delay, case_gain, case_iterations, case_applied);
+  endtask
+
+  task automatic configure(input int length, input int delay, input logic [31:0] gain, input int iterations);
+    u_config.write_register(CAPTURE_LEN, length, OK);
+    u_config.write_register(DELAY, delay, OK);
+    u_config.write_register(GAIN, gain, OK);
+    u_config.write_register(ITERATIONS, iterations, OK);
+  endtask
+
+  // Send a vector with LOAD and check that it goes east
+  task automatic load_vector(input logic [63:0] vector[64], input logic [3:0] expected);
+    logic [31:0] data;
+    int unsigned sends;
+    int          count;
+    sends = u_coefficients.sends;
+    for (int i = 0; i < 64; i++) begin
+      u_config.payload.push_back(vector[i][31:0]);
+      u_config.payload.push_back(vector[i][63:32]);
+    end
+    u_config.expect_transact({LOAD, 8'd128, 20'd0}, expected, data);
+    if (expected != OK)
+      return;
+    count = 0;
+    while (u_coefficients.sends == sends && count < 20000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    #0.1;
+    if (u_coefficients.sends == sends) begin
+      fail("LOAD sent nothing east");
+      return;
+    end
+    for (int i = 0; i < 64; i++)
+      if (u_coefficients.live[i] !== vector[i])
+        fail($sformatf("LOAD entry %0d sent as %h, expected %h", i, u_coefficients.live[i], vector[i]));
+  endtask
+
+  task automatic wait_precoder_idle();
+    int count = 0;
+    while ((u_precoder.beats.size() != 0 || s_ref_tvalid) && count < 20000) begin
+      @(posedge precoder_clk);
+      count++;
+    end
+    #0.1;
+    if (count >= 20000)
+      fail("precoder never went idle");
+  endtask
+
+  // Send the three beats before the capture, then hold the reference stream
+  task automatic arm_capture(input bit from_case);
+    u_precoder.filler = 1'b0;
+    wait_precoder_idle();
+    for (int i = 0; i < 3; i++)
+      u_precoder.beats.push_back(from_case ? case_reference[i] : {$urandom(), $urandom(), $urandom(), $urandom()});
+    wait_precoder_idle();
+    u_precoder.hold = 1'b1;
+  endtask
+
+  // Stream x(0) and y(0) from one edge, with both streams continuous through the capture
+  task automatic stream_capture(input int length, input int delay, input bit from_case);
+    int unsigned first;
+    int unsigned stalls;
+    int          count;
+    wait_root(64);
+    @(negedge precoder_clk);
+    first  = u_precoder.accepted;
+    stalls = u_precoder.stalls;
+    if (from_case) begin
+      for (int i = 0; i < length + delay; i++)
+        u_precoder.beats.push_back(case_reference[i + 3]);
+      for (int i = 0; i < delay + length; i++)
+        u_receiver.beats.push_back(case_observation[i]);
+    end
+    u_actuator.stall      = 1'b0;
+    u_precoder.gap_percent = 0;
+    u_precoder.filler     = 1'b1;
+    u_precoder.hold       = 1'b0;
+    u_receiver.enabled    = 1'b1;
+    u_receiver.must_accept = 1'b1;
+    count = 0;
+    while (u_precoder.accepted < first + length + delay && count < 4 * (length + delay) + 100) begin
+      @(posedge precoder_clk);
+      count++;
+    end
+    wait_root(1);
+    #0.1;
+    u_receiver.must_accept = 1'b0;
+    capture_end_cycle = u_config.cycle;
+    if (u_precoder.accepted < first + length + delay)
+      fail("capture beats were not taken");
+    if (u_precoder.stalls != stalls)
+      fail("s_ref_tready fell during the capture, so the streams lost their alignment");
+  endtask
+
+  task automatic start_update();
+    u_config.command(START, 20'd0, OK);
+    start_response_cycle = u_config.last_response_cycle;
+  endtask
+
+  // Wait for UPDATE_DONE and check the send, STATUS and the counters
+  task automatic finish_update_now(input int length, input int iterations, input int applied, input bit check_model, input bit stopped_early, input int unsigned sends);
+    logic [19:0] argument;
+    logic [31:0] status;
+    logic [31:0] gram;
+    logic [31:0] cg;
+    logic [31:0] update_cycles;
+    longint      measured;
+    u_config.wait_event(UPDATE_DONE, length * 800 + iterations * 1700 + 20000, argument);
+    if (!u_config.event_found) begin
+      u_config.read_register(STATUS, status);
+      $display("bench: STATUS %h with no UPDATE_DONE", status);
+      return;
+    end
+    if (u_coefficients.sends != sends + 1)
+      fail($sformatf("%0d coefficient sends for one update", u_coefficients.sends - sends));
+    if (int'(argument[7:0]) != applied)
+      fail($sformatf("UPDATE_DONE reports %0d iterations, expected %0d", argument[7:0], applied));
+    if (check_model) begin
+      for (int i = 0; i < 64; i++)
+        if (u_coefficients.live[i] !== case_expected[i])
+          fail($sformatf("coefficient %0d is %h, the model gives %h", i, u_coefficients.live[i], case_expected[i]));
+    end
+    measured = u_coefficients.last_word_cycle - start_response_cycle;
+
+    u_config.read_register(STATUS, status);
+    if (status[0] || status[4] || status[6])
+      fail($sformatf("STATUS %h after UPDATE_DONE", status));
+    if (int'(status[15:8]) != applied)
+      fail($sformatf("STATUS reports %0d iterations, expected %0d", status[15:8], applied));
+    if (check_model && status[7] != stopped_early)
+      fail($sformatf("STATUS stop flag %b, the model gives %b", status[7], stopped_early));
+    u_config.read_register(PERF_GRAM, gram);
+    u_config.read_register(PERF_CG, cg);
+    u_config.read_register(PERF_UPDATE, update_cycles);
+    if (longint'(update_cycles) < measured - 3 || longint'(update_cycles) > measured + 3)
+      fail($sformatf("PERF_UPDATE %0d, measured %0d core cycles", update_cycles, measured));
+
+    // Hold the counters to the lanes' own minimum and the measured update time
+    if (lanes > 0) begin
+      if (int'(gram) < 2048 / lanes || (applied > 0 && int'(cg) < 4096 / lanes))
+        fail($sformatf("PERF_GRAM %0d or PERF_CG %0d below what %0d lanes can do", gram, cg, lanes));
+    end
+    if (longint'(u_coefficients.last_word_cycle - capture_end_cycle) > longint'(length) * gram + longint'(applied) * cg + 1000)
+      fail($sformatf("update took %0d core cycles after the capture, more than PERF_GRAM %0d and PERF_CG %0d allow",
+                     u_coefficients.last_word_cycle - capture_end_cycle, gram, cg));
+    if (int'(gram) > worst_gram)
+      worst_gram = int'(gram);
+    if (int'(cg) > worst_cg)
+      worst_cg = int'(cg);
+    updates_checked++;
+    $display("bench: update done, %0d iterations, PERF_GRAM %0d, PERF_CG %0d, PERF_UPDATE %0d (measured %0d)",
+             applied, gram, cg, update_cycles, measured);
+  endtask
+
+  // Run one update of a case, loading its start vector first unless it follows on the live one
+  task automatic run_case_now(input string name, input int update, input bit load_initial);
+    int unsigned sends;
+    int          errors_before;
+    errors_before = errors;
+    load_case(name, update);
+    traffic(1'b1, 0, 0);
+    configure(case_length, case_delay, case_gain, case_iterations);
+    if (load_initial)
+      load_vector(case_initial, OK);
+    sends = u_coefficients.sends;
+    arm_capture(1'b1);
+    start_update();
+    stream_capture(case_length, case_delay, 1'b1);
+    finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+    if (errors == errors_before)
+      $display("bench: case %s update %0d matches the model", name, update);
+  endtask
+
+  // Update on filler data, for timing only
+  task automatic timed_update(input int length, input int iterations, output longint cycles_after_capture);
+    int unsigned sends;
+    traffic(1'b1, 0, 0);
+    configure(length, 0, 32'h0000_1000, iterations);
+    sends = u_coefficients.sends;
+    arm_capture(1'b0);
+    start_update();
+    stream_capture(length, 0, 1'b0);
+    finish_update(length, iterations, iterations, 1'b0, 1'b0, sends);
+    cycles_after_capture = u_coefficients.last_word_cycle - capture_end_cycle;
+  endtask
+
+  // Pass-through latency of the beats since the last call
+  task automatic check_latency(input string when, output int worst);
+    worst = u_actuator.latency_max;
+    if (u_actuator.latency_count == 0) begin
+      fail($sformatf("no beat timed %s", when));
+    end else begin
+      $display("bench: pass-through %0d to %0d sample cycles over %0d beats %s",
+               u_actuator.latency_min, u_actuator.latency_max, u_actuator.latency_count, when);
+      if (u_actuator.latency_max > passthrough_worst)
+        passthrough_worst = u_actuator.latency_max;
+    end
+    u_actuator.clear_latency();
+  endtask
+
+  // Switch the sample clock, keep the block paused while the neighbours follow, then resume
+  task automatic clock_switch(input bit target);
+    request_switch(target);
+    complete_switch(target, 1'b1, 20000);
+  endtask
+
+  task automatic request_switch(input bit target);
+    u_config.command(SWITCH, {19'd0, target}, OK);
+    root_switching = 1'b1;
+  endtask
+
+  task automatic complete_switch_now(input bit target, input bit resume_after, input int max_cycles);
+    logic [19:0] argument;
+    logic [31:0] status;
+    int          count;
+    count = 0;
+    while (s_obs_tready !== 1'b0 && count < max_cycles) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (s_obs_tready !== 1'b0) begin
+      fail("the input readies never fell after SWITCH");
+      root_switching = 1'b0;
+      return;
+    end
+    inputs_closed = 1'b1;
+    u_config.wait_event(SWITCH_DONE, max_cycles, argument);
+    if (!u_config.event_found) begin
+      root_switching = 1'b0;
+      inputs_closed  = 1'b0;
+      return;
+    end
+    if (argument[0] != target)
+      fail($sformatf("SWITCH_DONE reports clock %0d", argument[0]));
+    pause_expected = 1'b1;
+    if (u_actuator.expected_data.size() != 0)
+      fail($sformatf("%0d beats still in the pass-through at SWITCH_DONE", u_actuator.expected_data.size()));
+    u_config.read_register(STATUS, status);
+    if (!status[2] || status[1] || status[3] != target)
+      fail($sformatf("STATUS %h in the pause after a switch to %0d", status, target));
+    root_select_b = target;
+    wait_root(2);
+    root_switching = 1'b0;
+
+    // Move the neighbours one at a time, each on its own clock
+    precoder_select_b = target;
+    wait_root(3);
+    actuator_select_b = target;
+    wait_root(5);
+    receiver_select_b = target;
+    wait_root(6);
+    if (resume_after)
+      resume();
+    $display("bench: switched to %s", target ? "smp_b_clk" : "smp_a_clk");
+  endtask
+
+  task automatic resume();
+    int unsigned taken;
+    taken = u_config.taken;
+    fork
+      begin
+        while (u_config.taken == taken)
+          @(posedge core_clk);
+        inputs_closed  = 1'b0;
+        pause_expected = 1'b0;
+      end
+    join_none
+    u_config.command(RESUME, 20'd0, OK);
+  endtask
+
+  task automatic print_figures();
+    if (lanes > 0)
+      $display("FIGURE lanes %0d", lanes);
+    if (worst_gram > 0)
+      $display("FIGURE gram_cycles_per_sample %0d", worst_gram);
+    if (worst_cg > 0)
+      $display("FIGURE cg_iteration_cycles %0d", worst_cg);
+    if (passthrough_worst > 0)
+      $display("FIGURE passthrough_cycles %0d", passthrough_worst);
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] id;
+    u_config.read_register(ID, id);
+    lanes = int'(id[15:0]);
+    if (id[31:16] != 16'hCAB1 || lanes < 3 || lanes > 8)
+      fail($sformatf("ID %h", id));
+  endtask
+
+  // Run the long steps in one process each, so that the simulator builds each of them once
+  int unsigned step_requests[4] = '{0, 0, 0, 0};
+  int unsigned step_done[4]     = '{0, 0, 0, 0};
+  string       step_name;
+  int          step_number[6];
+
+  task automatic wait_step(input int kind);
+    int unsigned ticket;
+    ticket = step_requests[kind];
+    step_requests[kind]++;
+    while (step_done[kind] <= ticket)
+      @(posedge core_clk);
+    #0.2;
+  endtask
+
+  task automatic run_case(input string name, input int update, input bit load_initial);
+    step_name      = name;
+    step_number[0] = update;
+    step_number[1] = int'(load_initial);
+    wait_step(0);
+  endtask
+
+  task automatic complete_switch(input bit target, input bit resume_after, input int max_cycles);
+    step_number[0] = int'(target);
+    step_number[1] = int'(resume_after);
+    step_number[2] = max_cycles;
+    wait_step(1);
+  endtask
+
+  task automatic finish_update(input int length, input int iterations, input int applied, input bit check_model, input bit stopped_early, input int unsigned sends);
+    step_number = '{length, iterations, applied, int'(check_model), int'(stopped_early), int'(sends)};
+    wait_step(2);
+  endtask
+
+  task automatic expect_ready(input string when);
+    step_name = when;
+    wait_step(3);
+  endtask
+
+  initial forever begin
+    while (step_requests[0] == step_done[0])
+      @(posedge core_clk);
+    run_case_now(step_name, step_number[0], step_number[1] != 0);
+    step_done[0]++;
+  end
+
+  initial forever begin
+    while (step_requests[1] == step_done[1])
+      @(posedge core_clk);
+    complete_switch_now(step_number[0] != 0, step_number[1] != 0, step_number[2]);
+    step_done[1]++;
+  end
+
+  initial forever begin
+    while (step_requests[2] == step_done[2])
+      @(posedge core_clk);
+    finish_update_now(step_number[0], step_number[1], step_number[2], step_number[3] != 0, step_number[4] != 0, step_number[5]);
+    step_done[2]++;
+  end
+
+  initial forever begin
+    while (step_requests[3] == step_done[3])
+      @(posedge core_clk);
+    expect_ready_now(step_name);
+    step_done[3]++;
+  end
+
+  // Cases of the reference model
+  string case_short         = "n16_d3_stop";
+  string case_short_32      = "n32_d20";
+  string case_full_scale    = "n16_full_scale";
+  string case_largest_delay = "n64_d255_load";
+  string case_long          = "n1024_d40";
+  string case_two_updates   = "n256_two_updates";
+
+  logic [63:0] vector_a[64];
+  bit          switch_requested;
+  logic [63:0] vector_b[64];
+
+  task automatic random_vector(output logic [63:0] vector[64]);
+    for (int i = 0; i < 64; i++)
+      vector[i] = {$urandom(), $urandom()};
+  endtask
+
+  task automatic no_event(input logic [3:0] code, input string when);
+    if (u_config.count_events(code) != 0) begin
+      fail($sformatf("event %0d %s", code, when));
+      u_config.events.delete();
+      u_config.event_cycles.delete();
+    end
+  endtask
+
+  // Sustained traffic with updates, and the throughput figures
+  task automatic test_workload();
+    longint short_build;
+    longint long_build;
+    longint two_iterations;
+    real    per_sample;
+    longint per_iteration;
+    int     worst;
+    power_up();
+    read_lanes();
+    $display("bench: sustained traffic in mode A");
+    traffic(1'b1, 5, 0);
+    wait_root(200);
+    check_latency("in mode A", worst);
+    run_case(case_short_32, 0, 1'b1);
+    run_case(case_full_scale, 0, 1'b1);
+
+    // Time the build and one CG iteration from differences of whole updates
+    timed_update(32, 1, short_build);
+    timed_update(64, 1, long_build);
+    timed_update(64, 2, two_iterations);
+    per_sample    = real'(long_build - short_build) / 32.0;
+    per_iteration = two_iterations - long_build;
+    $display("bench: measured %0.2f core cycles a sample and %0d cycles an iteration, PERF_GRAM %0d, PERF_CG %0d",
+             per_sample, per_iteration, worst_gram, worst_cg);
+    if (per_sample > real'(worst_gram) + 1.0 || per_sample < real'(worst_gram) - 2.0)
+      fail("PERF_GRAM does not match the measured build time");
+    if (per_iteration > longint'(worst_cg) + worst_cg / 8 + 8 || per_iteration < longint'(worst_cg) - worst_cg / 8 - 8)
+      fail("PERF_CG does not match the measured iteration time");
+
+    traffic(1'b1, 0, 0);
+    wait_root(200);
+    check_latency("after the updates", worst);
+    print_figures();
+  endtask
+
+  // An update and back-pressure in mode B
+  task automatic test_mode_b();
+    int worst_a;
+    int worst_b;
+    logic [31:0] status;
+    power_up();
+    read_lanes();
+    traffic(1'b1, 10, 0);
+    wait_root(100);
+    check_latency("in mode A", worst_a);
+    clock_switch(1'b1);
+    traffic(1'b1, 10, 0);
+    wait_root(200);
+    check_latency("in mode B", worst_b);
+    if (worst_b != worst_a)
+      fail("pass-through latency differs between the modes");
+    run_case(case_short_32, 0, 1'b1);
+    traffic(1'b1, 10, 30);
+    wait_root(600);
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    u_config.read_register(STATUS, status);
+    if (status[3] != 1'b1)
+      fail("STATUS shows smp_a_clk in mode B");
+    print_figures();
+  endtask
+
+  // A to B to A under traffic, then the drain at every offset
+  task automatic test_switch();
+    int          worst_a;
+    int          worst_b;
+    int          worst_after;
+    int unsigned sends;
+    int unsigned taken;
+    int unsigned delivered;
+    realtime     beat_time;
+    real         offset;
+    power_up();
+    read_lanes();
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode A", worst_a);
+
+    // Request the switch while the capture is pending, so the capture completes first
+    $display("bench: switch to smp_b_clk requested with a capture pending");
+    load_case(case_short, 0);
+    configure(case_length, case_delay, case_gain, case_iterations);
+    load_vector(case_initial, OK);
+    sends = u_coefficients.sends;
+    arm_capture(1'b1);
+    start_update();
+    request_switch(1'b1);
+    stream_capture(case_length, case_delay, 1'b1);
+    complete_switch(1'b1, 1'b1, 200000);
+    finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode B", worst_b);
+
+    $display("bench: switch back to smp_a_clk under traffic");
+    traffic(1'b1, 0, 0);
+    clock_switch(1'b0);
+    wait_root(100);
+    check_latency("in mode A after the switches", worst_after);
+    if (worst_b != worst_a || worst_after != worst_a)
+      fail($sformatf("pass-through latency %0d, %0d, %0d across the switches", worst_a, worst_b, worst_after));
+    if (u_edges.narrowest < 1.016)
+      fail($sformatf("sample ports changed %0.3f ns apart", u_edges.narrowest));
+    $display("bench: narrowest interval between sample port changes %0.3f ns", u_edges.narrowest);
+
+    // Offer one beat at each offset around the fall of the readies, with the output stalled
+    for (int delay = 0; delay <= 10; delay++) begin
+      traffic(1'b0, 0, 0);
+      wait_precoder_idle();
+      wait_root(12);
+      delivered = u_actuator.delivered;
+      taken = u_config.taken;
+      switch_requested = 1'b0;
+      fork
+        begin
+          request_switch(1'b0);
+          switch_requested = 1'b1;
+        end
+      join_none
+      while (u_config.taken == taken)
+        @(posedge core_clk);
+      repeat (delay) @(negedge precoder_clk);
+      @(negedge precoder_clk);
+      u_precoder.beats.push_back({32'hD7A1_0000 + delay, $urandom(), $urandom(), $urandom()});
+      beat_time = $realtime + 0.5085;
+      u_actuator.stall = 1'b1;
+      wait_root(3);
+      u_actuator.stall = 1'b0;
+      while (!switch_requested)
+        @(posedge core_clk);
+      complete_switch(1'b0, 1'b1, 20000);
+      offset = (obs_ready_fall_time - beat_time) / 1.017;
+      wait_root(20);
+      if (u_actuator.delivered != delivered + 1)
+        fail($sformatf("beat offered %0.0f cycles before the readies fell came out %0d times", offset, u_actuator.delivered - delivered));
+      else
+        $display("bench: beat offered %0.0f sample cycles before the readies fell came out once", offset);
+    end
+
+    // Update after the next short capture
+    traffic(1'b1, 0, 0);
+    run_case(case_short, 0, 1'b1);
+    check_latency("at the end", worst_after);
+    print_figures();
+  endtask
+
+  // Core reset alone in mode B: the sample clock stays, the update is lost
+  task automatic test_reset_core();
+    int          worst_b;
+    int          worst;
+    int unsigned lost;
+    int unsigned sends;
+    logic [31:0] status;
+    power_up();
+    read_lanes();
+    clock_switch(1'b1);
+    traffic(1'b1, 10, 0);
+    wait_root(100);
+    check_latency("in mode B", worst_b);
+
+    $display("bench: core reset during an update, with a read waiting");
+    load_case(case_short, 0);
+    configure(case_length, case_delay, case_gain, case_iterations);
+    arm_capture(1'b1);
+    start_update();
+    stream_capture(case_length, case_delay, 1'b1);
+    wait_core(200);
+    lost = u_actuator.lost;
+    fork
+      pulse_reset(1'b1, 1'b0, 10.0);
+    join_none
+    #1.0;
+    u_config.read_register(STATUS, status);
+    if (status[3] != 1'b1 || status[0])
+      fail($sformatf("STATUS %h after a core reset in mode B", status));
+    expect_ready("a core reset during an update");
+    wait_core(3000);
+    no_event(UPDATE_DONE, "after a core reset during an update");
+    no_event(UPDATE_ABORTED, "after a core reset during an update");
+    read_expect(CAPTURE_LEN, 32'd1024, "CAPTURE_LEN after a core reset");
+    read_expect(ITERATIONS, 32'd32, "ITERATIONS after a core reset");
+    read_expect(UPDATES, 32'd0, "UPDATES after a core reset");
+    if (u_actuator.lost != lost)
+      fail("a core reset lost pass-through beats");
+    settle_traffic();
+    check_latency("in mode B after a core reset", worst);
+    if (worst != worst_b)
+      fail("pass-through latency moved with a core reset");
+
+    // Hit each cycle of a FIFO transfer with a core reset
+    for (int phase = 0; phase < 8; phase++) begin
+      configure(1024, 0, 32'h0000_1000, 1);
+      sends = u_coefficients.sends;
+      arm_capture(1'b0);
+      start_update();
+      wait_root(24);
+      u_precoder.filler = 1'b1;
+      u_precoder.hold   = 1'b0;
+      wait_root(40 + phase);
+      #(0.107 * phase);
+      pulse_reset(1'b1, 1'b0, 10.0);
+      expect_ready($sformatf("a core reset %0d cycles into a capture", 40 + phase));
+      wait_root(200);
+      no_event(UPDATE_DONE, "after a core reset in a capture");
+      no_event(UPDATE_ABORTED, "after a core reset in a capture");
+    end
+    u_config.read_register(STATUS, status);
+    if (status[3] != 1'b1)
+      fail("the sample clock select moved with a core reset");
+
+    // First update after the reset, from the identity vector
+    run_case(case_short, 0, 1'b0);
+    settle_traffic();
+    check_latency("at the end", worst);
+    print_figures();
+  endtask
+
+  // Sample reset alone: beats are lost, a capture aborts, the build goes on
+  task automatic test_reset_smp();
+    int          worst;
+    int unsigned sends;
+    int unsigned delivered;
+    logic [19:0] argument;
+    logic [31:0] status;
+    power_up();
+    read_lanes();
+    traffic(1'b1, 0, 20);
+    wait_root(200);
+
+    $display("bench: sample reset in mid-traffic");
+    delivered = u_actuator.delivered;
+    pulse_reset(1'b0, 1'b1, 10.0);
+    wait_root(100);
+    if (u_actuator.delivered == delivered)
+      fail("no beat came through after the sample reset");
+    no_event(UPDATE_ABORTED, "after a sample reset with no capture");
+    settle_traffic();
+    check_latency("after a sample reset", worst);
+
+    // Hit each cycle of a FIFO transfer with a sample reset
+    for (int phase = 0; phase < 8; phase++) begin
+      configure(1024, 0, 32'h0000_1000, 1);
+      sends = u_coefficients.sends;
+      arm_capture(1'b0);
+      start_update();
+      wait_root(24);
+      u_precoder.filler = 1'b1;
+      u_precoder.hold   = 1'b0;
+      wait_root(30 + phase);
+      #(0.131 * phase);
+      pulse_reset(1'b0, 1'b1, 10.0);
+      u_config.wait_event(UPDATE_ABORTED, 5000, argument);
+      wait_core(200);
+      if (u_coefficients.sends != sends)
+        fail("coefficients sent after an aborted capture");
+      u_config.read_register(STATUS, status);
+      if (!status[6] || status[0] || status[5])
+        fail($sformatf("STATUS %h after an aborted capture", status));
+      $display("bench: capture aborted by a sample reset %0d cycles in", 30 + phase);
+    end
+
+    // A sample reset during the build leaves the update alone
+    $display("bench: sample reset during the build");
+    load_case(case_short, 0);
+    configure(case_length, case_delay, case_gain, case_iterations);
+    load_vector(case_initial, OK);
+    sends = u_coefficients.sends;
+    arm_capture(1'b1);
+    start_update();
+    stream_capture(case_length, case_delay, 1'b1);
+    wait_core(50);
+    pulse_reset(1'b0, 1'b1, 10.0);
+    finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+
+    // Clean capture afterwards
+    run_case(case_short_32, 0, 1'b1);
+    settle_traffic();
+    check_latency("at the end", worst);
+    print_figures();
+  endtask
+
+  // Both resets from mode B return the sample clock to smp_a_clk
+  task automatic test_reset_both();
+    int          worst;
+    logic [31:0] status;
+    power_up();
+    read_lanes();
+    clock_switch(1'b1);
+    traffic(1'b1, 10, 10);
+    wait_root(200);
+
+    $display("bench: both resets in mode B, with a read waiting");
+    core_rst_n = 1'b0;
+    #2.1;
+    smp_rst_n = 1'b0;
+    root_switching = 1'b1;
+    root_select_b  = 1'b0;
+    select_neighbours(1'b0);
+    fork
+      begin
+        #10.0;
+        smp_rst_n = 1'b1;
+        #3.7;
+        core_rst_n = 1'b1;
+      end
+    join_none
+    #1.0;
+    u_config.read_register(STATUS, status);
+    if (status[3] != 1'b0)
+      fail($sformatf("STATUS %h after both resets", status));
+    expect_ready("both resets");
+    root_switching = 1'b0;
+    settle_traffic();
+    check_latency("in mode A after both resets", worst);
+
+    // Both together at the minimum length
+    pulse_reset(1'b1, 1'b1, 10.0);
+    expect_ready("both resets of 10 ns");
+    run_case(case_short, 0, 1'b0);
+    settle_traffic();
+    check_latency("at the end", worst);
+    print_figures();
+  endtask
+
+  // Stalls on m_ref_tready, m_coef_ready and m_cfg_ready
+  task automatic test_backpressure();
+    int          worst;
+    int unsigned lost;
+    logic [31:0] value;
+    bit          answered;
+    power_up();
+    read_lanes();
+    lost = u_actuator.lost;
+    traffic(1'b1, 0, 40);
+    wait_root(1500);
+
+    // Fill the pass-through
+    u_actuator.stall = 1'b1;
+    wait_root(30);
+    #0.2;
+    if (s_ref_tready !== 1'b0)
+      fail("s_ref_tready still high with the pass-through full");
+    u_actuator.stall = 1'b0;
+    traffic(1'b1, 30, 70);
+    wait_root(600);
+    settle_traffic();
+    check_latency("after the stalls", worst);
+
+    // Coefficient stalls on a LOAD and an update
+    u_coefficients.stall_percent = 60;
+    random_vector(vector_a);
+    load_vector(vector_a, OK);
+    run_case(case_short, 0, 1'b1);
+    u_coefficients.stall_percent = 0;
+
+    // Response stalls hold the packet input
+    u_config.stall = 1'b1;
+    answered = 1'b0;
+    fork
+      begin
+        u_config.read_register(ID, value);
+        answered = 1'b1;
+      end
+    join_none
+    wait_core(40);
+    #0.2;
+    if (m_cfg_valid !== 1'b1 || s_cfg_ready !== 1'b0 || answered)
+      fail("the response did not wait for m_cfg_ready, or s_cfg_ready stayed high");
+    u_config.stall = 1'b0;
+    while (!answered)
+      @(posedge core_clk);
+    u_config.stall_percent = 50;
+    for (int i = 0; i < 20; i++)
+      read_expect(GAIN, case_gain, "GAIN with response stalls");
+    u_config.write_register(DELAY, 32'd7, OK);
+    read_expect(DELAY, 32'd7, "DELAY with response stalls");
+    u_config.stall_percent = 0;
+    if (u_actuator.lost != lost)
+      fail("beats lost to back-pressure");
+    print_figures();
+  endtask
+
+  // Largest delay, shortest and longest capture
+  task automatic test_capture_limits();
+    int worst;
+    power_up();
+    read_lanes();
+    run_case(case_largest_delay, 0, 1'b1);
+    run_case(case_short, 0, 1'b1);
+    run_case(case_long, 0, 1'b1);
+    settle_traffic();
+    check_latency("at the end", worst);
+    print_figures();
+  endtask
+
+  // Two updates in a row, the second from the first's result
+  task automatic test_two_updates();
+    int worst;
+    power_up();
+    read_lanes();
+    run_case(case_two_updates, 0, 1'b1);
+    run_case(case_two_updates, 1, 1'b0);
+    settle_traffic();
+    check_latency("at the end", worst);
+    print_figures();
+  endtask
+
+  // Packets, registers and every BUSY case
+  task automatic test_packets();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [7:0]  address;
+    logic [19:0] argument;
+    int unsigned sends;
+    logic [7:0]  read_only[8]  = '{8'h00, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'hFF};
+    logic [7:0]  unmapped[5]   = '{8'h0A, 8'h0B, 8'h10, 8'h80, 8'hFF};
+    logic [31:0] bad_length[9] = '{32'd0, 32'd12, 32'd15, 32'd17, 32'd18, 32'd1028, 32'd2048, 32'hFFFF_FFFF, 32'h8000_0010};
+    power_up();
+    read_lanes();
+
+    $display("bench: reset values");
+    read_expect(CAPTURE_LEN, 32'd1024, "CAPTURE_LEN");
+    read_expect(DELAY, 32'd0, "DELAY");
+    read_expect(GAIN, 32'h0000_1000, "GAIN");
+    read_expect(ITERATIONS, 32'd32, "ITERATIONS");
+    read_expect(STATUS, 32'd0, "STATUS");
+    read_expect(UPDATES, 32'd0, "UPDATES");
+    read_expect(PERF_GRAM, 32'd0, "PERF_GRAM");
+    read_expect(PERF_CG, 32'd0, "PERF_CG");
+    read_expect(PERF_UPDATE, 32'd0, "PERF_UPDATE");
+
+    $display("bench: addresses and ranges");
+    foreach (unmapped[i])
+      u_config.expect_transact({READ, 8'd0, 12'd0, unmapped[i]}, BAD_ADDRESS, data);
+    foreach (read_only[i])
+      u_config.write_register(read_only[i], 32'h0000_0005, BAD_ADDRESS);
+    read_expect(ID, 32'hCAB1_0000 + lanes, "ID after writes");
+    read_expect(STATUS, 32'd0, "STATUS after writes");
+    u_config.write_register(CAPTURE_LEN, 32'd16, OK);
+    read_expect(CAPTURE_LEN, 32'd16, "CAPTURE_LEN");
+    u_config.write_register(CAPTURE_LEN, 32'd1024, OK);
+    u_config.write_register(CAPTURE_LEN, 32'd1020, OK);
+    foreach (bad_length[i])
+      u_config.write_register(CAPTURE_LEN, bad_length[i], BAD_VALUE);
+    read_expect(CAPTURE_LEN, 32'd1020, "CAPTURE_LEN after bad values");
+    u_config.write_register(DELAY, 32'd255, OK);
+    u_config.write_register(DELAY, 32'd256, BAD_VALUE);
+    u_config.write_register(DELAY, 32'h8000_0001, BAD_VALUE);
+    read_expect(DELAY, 32'd255, "DELAY after bad values");
+    u_config.write_register(DELAY, 32'd0, OK);
+    u_config.write_register(ITERATIONS, 32'd1, OK);
+    u_config.write_register(ITERATIONS, 32'd0, BAD_VALUE);
+    u_config.write_register(ITERATIONS, 32'd33, BAD_VALUE);
+    u_config.write_register(ITERATIONS, 32'hFFFF_FFFF, BAD_VALUE);
+    read_expect(ITERATIONS, 32'd1, "ITERATIONS after bad values");
+    u_config.write_register(ITERATIONS, 32'd32, OK);
+    u_config.write_register(GAIN, 32'hFFFF_FFFF, OK);
+    read_expect(GAIN, 32'hFFFF_FFFF, "GAIN");
+    u_config.write_register(GAIN, 32'h0000_1000, OK);
+
+    $display("bench: malformed packets");
+    sends = u_coefficients.sends;
+    u_config.expect_transact({WRITE, 8'd0, 20'h00001}, MALFORMED, data);
+    u_config.payload = '{32'd64, 32'd64};
+    u_config.expect_transact({WRITE, 8'd2, 20'h00001}, MALFORMED, data);
+    u_config.payload = '{32'd64};
+    u_config.expect_transact({WRITE, 8'd1, 20'h00101}, MALFORMED, data);
+    read_expect(CAPTURE_LEN, 32'd1020, "CAPTURE_LEN after malformed writes");
+    u_config.payload = '{32'd0};
+    u_config.expect_transact({READ, 8'd1, 20'h00000}, MALFORMED, data);
+    u_config.expect_transact({READ, 8'd0, 20'h80000}, MALFORMED, data);
+    u_config.expect_transact({START, 8'd0, 20'h00001}, MALFORMED, data);
+    u_config.payload = '{32'd0, 32'd0};
+    u_config.expect_transact({START, 8'd2, 20'h00000}, MALFORMED, data);
+    for (int i = 0; i < 127; i++)
+      u_config.payload.push_back($urandom());
+    u_config.expect_transact({LOAD, 8'd127, 20'h00000}, MALFORMED, data);
+    for (int i = 0; i < 128; i++)
+      u_config.payload.push_back($urandom());
+    u_config.expect_transact({LOAD, 8'd128, 20'h00010}, MALFORMED, data);
+    u_config.expect_transact({SWITCH, 8'd0, 20'h00002}, MALFORMED, data);
+    u_config.payload = '{32'd1};
+    u_config.expect_transact({SWITCH, 8'd1, 20'h00001}, MALFORMED, data);
+    u_config.expect_transact({RESUME, 8'd0, 20'h00001}, MALFORMED, data);
+    wait_core(200);
+    if (u_coefficients.sends != sends)
+      fail("a malformed packet sent coefficients");
+    no_event(UPDATE_DONE, "after malformed packets");
+    no_event(SWITCH_DONE, "after malformed packets");
+    read_expect(STATUS, 32'd0, "STATUS after malformed packets");
+
+    $display("bench: unknown packets");
+    for (int kind = 0; kind < 16; kind++) begin
+      if (kind >= 1 && kind <= 6)
+        continue;
+      for (int i = 0; i < kind % 4; i++)
+        u_config.payload.push_back($urandom());
+      u_config.expect_transact({4'(kind), 8'(kind % 4), 20'(kind * 4099)}, UNKNOWN, data);
+    end
+    read_expect(ID, 32'hCAB1_0000 + lanes, "ID after unknown packets");
+
+    $display("bench: requests during an update");
+    load_case(case_short, 0);
+    configure(case_length, case_delay, case_gain, case_iterations);
+    load_vector(case_initial, OK);
+    sends = u_coefficients.sends;
+    traffic(1'b1, 0, 0);
+    arm_capture(1'b1);
+    start_update();
+    u_config.command(START, 20'd0, BUSY);
+    u_config.write_register(CAPTURE_LEN, 32'd64, BUSY);
+    stream_capture(case_length, case_delay, 1'b1);
+    u_config.read_register(STATUS, value);
+    if (!value[0])
+      fail($sformatf("STATUS %h during an update", value));
+    u_config.write_register(CAPTURE_LEN, 32'd64, BUSY);
+    u_config.write_register(DELAY, 32'd9, BUSY);
+    u_config.write_register(GAIN, 32'h0000_2000, BUSY);
+    u_config.write_register(ITERATIONS, 32'd3, BUSY);
+    u_config.command(START, 20'd0, BUSY);
+    random_vector(vector_a);
+    for (int i = 0; i < 64; i++) begin
+      u_config.payload.push_back(vector_a[i][31:0]);
+      u_config.payload.push_back(vector_a[i][63:32]);
+    end
+    u_config.expect_transact({LOAD, 8'd128, 20'd0}, BUSY, data);
+    u_config.command(RESUME, 20'd0, OK);
+    finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+    read_expect(CAPTURE_LEN, case_length, "CAPTURE_LEN after refused writes");
+    read_expect(DELAY, case_delay, "DELAY after refused writes");
+    read_expect(GAIN, case_gain, "GAIN after refused writes");
+    read_expect(ITERATIONS, case_iterations, "ITERATIONS after refused writes");
+    read_expect(UPDATES, 32'd1, "UPDATES");
+
+    $display("bench: requests during a coefficient send");
+    u_coefficients.stall = 1'b1;
+    random_vector(vector_a);
+    random_vector(vector_b);
+    sends = u_coefficients.sends;
+    for (int i = 0; i < 64; i++) begin
+      u_config.payload.push_back(vector_a[i][31:0]);
+      u_config.payload.push_back(vector_a[i][63:32]);
+    end
+    u_config.expect_transact({LOAD, 8'd128, 20'd0}, OK, data);
+    u_config.command(START, 20'd0, BUSY);
+    for (int i = 0; i < 64; i++) begin
+      u_config.payload.push_back(vector_b[i][31:0]);
+      u_config.payload.push_back(vector_b[i][63:32]);
+    end
+    u_config.expect_transact({LOAD, 8'd128, 20'd0}, BUSY, data);
+    u_config.read_register(STATUS, value);
+    if (!value[4])
+      fail($sformatf("STATUS %h during a coefficient send", value));
+    u_coefficients.stall = 1'b0;
+    wait_core(300);
+    if (u_coefficients.sends != sends + 1)
+      fail("the refused LOAD sent coefficients");
+    foreach (vector_a[i])
+      if (u_coefficients.live[i] !== vector_a[i])
+        fail($sformatf("entry %0d after a refused LOAD is %h", i, u_coefficients.live[i]));
+
+    $display("bench: START during the identity send after a core reset");
+    u_coefficients.stall = 1'b1;
+    pulse_reset(1'b1, 1'b0, 10.0);
+    wait_core(20);
+    u_config.command(START, 20'd0, BUSY);
+    u_coefficients.stall = 1'b0;
+    expect_ready("a core reset");
+
+    $display("bench: requests during a switch and the pause");
+    traffic(1'b1, 0, 0);
+    u_actuator.stall = 1'b1;
+    wait_root(20);
+    request_switch(1'b0);
+    while (s_obs_tready !== 1'b0)
+      @(posedge core_clk);
+    inputs_closed = 1'b1;
+    u_config.command(START, 20'd0, BUSY);
+    u_config.command(SWITCH, 20'd1, BUSY);
+    u_config.command(RESUME, 20'd0, BUSY);
+    u_config.read_register(STATUS, value);
+    if (!value[1])
+      fail($sformatf("STATUS %h during a switch", value));
+    random_vector(vector_a);
+    load_vector(vector_a, OK);
+    u_actuator.stall = 1'b0;
+    complete_switch(1'b0, 1'b0, 20000);
+    u_config.command(START, 20'd0, BUSY);
+    random_vector(vector_b);
+    load_vector(vector_b, OK);
+    request_switch(1'b0);
+    complete_switch(1'b0, 1'b1, 20000);
+    u_config.command(RESUME, 20'd0, OK);
+    u_config.read_register(STATUS, value);
+    if (value[2] || value[1])
+      fail($sformatf("STATUS %h after RESUME", value));
+    wait_root(50);
+    if (s_obs_tready !== 1'b1)
+      fail("s_obs_tready low after RESUME");
+    no_event(SWITCH_DONE, "without a switch");
+    print_figures();
+  endtask
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  // Give the verdict last, after every process has stopped
+  final begin
+    errors += u_precoder.errors + u_receiver.errors + u_actuator.errors + u_coefficients.errors + u_config.errors;
+    errors += u_core_reset.errors + u_sample_reset.errors + u_core_reset_sample.errors + u_edges.errors;
+    errors += u_ref_stream.errors + u_coef_stream.errors + u_cfg_stream.errors;
+    $display("bench: %0d beats through, %0d lost to resets, %0d coefficient sends, %0d updates checked, %0d errors",
+             u_actuator.delivered, u_actuator.lost, u_coefficients.sends, updates_checked, errors);
+    if (errors == 0 && finished)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
+
+  // Stop a run that hangs
+  initial begin
+    real   watchdog_ns;
+    string name;
+    watchdog_ns = 300000.0;
+    if ($value$plusargs("test=%s", name) && name == "capture_limits")
+      watchdog_ns = 900000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // Run the test named on the command line, each from its own process
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("bench: test %s", test);
+    case (test)
+      "workload",
+      "mode_b",
+      "switch",
+      "reset_core",
+      "reset_smp",
+      "reset_both",
+      "backpressure",
+      "capture_limits",
+      "packets",
+      "two_updates":
+        ;
+      default:
+        begin
+          fail($sformatf("unknown test %s", test));
+          finish_run();
+        end
+    endcase
+  end
+
+  initial begin
+    #0.001;
+    if (test == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "mode_b") begin
+      test_mode_b();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "switch") begin
+      test_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "reset_smp") begin
+      test_reset_smp();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "reset_both") begin
+      test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "capture_limits") begin
+      test_capture_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "packets") begin
+      test_packets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "two_updates") begin
+      test_two_updates();
+      finish_run();
+    end
+  end
+
+endmodule
