@@ -10,3 +10,6 @@ SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 
 # Run a layout stage script
 PNR_RUN = $(PLACE_ROUTE) -exit
+
+# Rules of the equivalence check, included at the end of the flow
+EQUIVALENCE_RULES := tools/equivalence.mk
