@@ -125,3 +125,7 @@ picture: $(FLOW_DIR)/placed.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PICTURE_PNG)"
+
+# Equivalence of the last netlist to the RTL
+
+include $(EQUIVALENCE_RULES)
