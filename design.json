@@ -119,9 +119,7 @@
  "flow": {
   "config": "flow.mk",
   "sdc": [
-   "constraints/dpd_estimator_func_a.sdc",
-   "constraints/dpd_estimator_func_b.sdc",
-   "constraints/dpd_estimator_shift.sdc"
+   "constraints/dpd_estimator_func_a.sdc"
   ]
  },
  "goal": {
