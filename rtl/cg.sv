@@ -58,11 +58,11 @@ module dpd_cg
   localparam logic signed [11:0] UEXP_ZERO = -12'sd1000;
 
   // stages after the read issue (S0) at which each sweep uses a unit
-  localparam int INIT_LAST = 9;
-  localparam int RESID_LAST = 12;
+  localparam int INIT_LAST = 10;
+  localparam int RESID_LAST = 13;
   localparam int DIR_LAST = 7;
   localparam int COL_LAST = 2;
-  localparam int ROW_LAST = 7;
+  localparam int ROW_LAST = 8;
 
   localparam logic [1:0] KIND_NONE = 2'd0;
   localparam logic [1:0] KIND_RR_FIRST = 2'd1;
@@ -108,7 +108,8 @@ module dpd_cg
 
   // scalars
   logic [31:0]        rr;
-  logic [7:0]         rr0_exp;
+  logic [7:0]         rr_floor;
+  logic               last_iteration;
   logic [31:0]        recip_rr;
   logic [31:0]        alpha;
   logic [31:0]        beta;
@@ -125,15 +126,16 @@ module dpd_cg
   logic [7:0]         p_entry_exp;
   logic [1:0]         sum_kind;
   logic [1:0]         recip_kind;
-  logic [1:0]         alpha_load;
-  logic [1:0]         beta_load;
+  logic [2:0]         alpha_load;
+  logic [2:0]         beta_load;
+  logic [31:0]        alpha_now;
+  logic [31:0]        beta_now;
   logic               init_finish;
   logic               dir_cols_done;
 
   // registered file outputs and operand delays
   logic [63:0]        r_data;
   logic [63:0]        p_data;
-  logic [63:0]        q_data;
   logic [63:0]        x_data;
   logic [63:0]        r_delay [1:2];
   logic [63:0]        x_delay [1:2];
@@ -152,14 +154,17 @@ module dpd_cg
   logic [31:0]        addt_a;
   logic [31:0]        addt_b;
   logic [31:0]        addt_out;
+  logic               next_valid;
+  logic [5:0]         next_index;
   logic               term_valid;
   logic [5:0]         term_index;
+  logic [1:0]         term_kind;
   logic               sum_valid;
   logic [31:0]        sum_out;
   logic               recip_done;
   logic [31:0]        recip_out;
-  logic [31:0]        p18_in [0:1];
-  logic [17:0]        p18_out [0:1];
+  logic [17:0]        p18_dir [0:1];
+  logic [17:0]        p18_file [0:1];
   logic [31:0]        step_out [0:1];
   logic [32:0]        x_total [0:1];
   logic [63:0]        x_next;
@@ -190,9 +195,7 @@ module dpd_cg
   assign sum_pq = sum_valid && sum_kind == KIND_PQ;
   assign sum_rr_next = sum_valid && sum_kind == KIND_RR_NEXT;
   assign pq_bad = sum_out[31] || sum_out[30:23] == 8'd0;
-  assign stop_after = (iteration == iteration_limit - 6'd1)
-                      || sum_out[30:23] == 8'd0
-                      || ({2'b00, sum_out[30:23]} + 10'd24 < {2'b00, rr0_exp});
+  assign stop_after = last_iteration || sum_out[30:23] == 8'd0 || sum_out[30:23] < rr_floor;
   assign issue_alpha = recip_done && recip_kind == KIND_PQ;
   assign issue_beta = sum_rr_next && !stop_after;
   assign stop_now = (sum_pq && pq_bad) || (sum_rr_next && stop_after);
@@ -229,18 +232,22 @@ module dpd_cg
     if (rst) begin
       iteration <= 6'd0;
       iteration_limit <= 6'd0;
+      last_iteration <= 1'b0;
       cg_applied_count <= 6'd0;
       cg_early <= 1'b0;
     end
     else if (cg_start && !cg_busy) begin
       iteration <= 6'd0;
       iteration_limit <= cg_iterations;
+      last_iteration <= (cg_iterations == 6'd1);
       cg_applied_count <= 6'd0;
       cg_early <= 1'b0;
     end
     else begin
-      if (issue_beta)
+      if (issue_beta) begin
         iteration <= iteration + 6'd1;
+        last_iteration <= (iteration + 6'd2 == iteration_limit);
+      end
       if (resid_v[5] && resid_j[5] == 6'd63)
         cg_applied_count <= cg_applied_count + 6'd1;
       if (finishing && pipes_idle)
@@ -265,13 +272,13 @@ module dpd_cg
     end
   end
 
-  // residual sweep issue, one cycle after the reciprocal of p'q
+  // residual sweep issue, two cycles after the reciprocal of p'q
   always_ff @(posedge clk) begin
     if (rst) begin
       resid_active <= 1'b0;
       resid_count <= 6'd0;
     end
-    else if (issue_alpha) begin
+    else if (alpha_load[0]) begin
       resid_active <= 1'b1;
       resid_count <= 6'd0;
     end
@@ -282,13 +289,13 @@ module dpd_cg
     end
   end
 
-  // direction sweep issue, one cycle after r'r
+  // direction sweep issue, two cycles after r'r
   always_ff @(posedge clk) begin
     if (rst) begin
       dir_active <= 1'b0;
       dir_count <= 6'd0;
     end
-    else if (issue_beta) begin
+    else if (beta_load[0]) begin
       dir_active <= 1'b1;
       dir_count <= 6'd0;
     end
@@ -382,7 +389,6 @@ module dpd_cg
   always_ff @(posedge clk) begin
     r_data <= r_rd_data;
     p_data <= p_rd_data;
-    q_data <= q_rd_data;
     x_data <= x_rd_data;
     r_delay[1] <= r_data;
     r_delay[2] <= r_delay[1];
@@ -408,12 +414,15 @@ module dpd_cg
     );
   end
 
-  // multiplier operands
+  // multiplier operands, taken by the multipliers' input registers
+  assign alpha_now = alpha_load[2] ? mul_out[2] : alpha;
+  assign beta_now = beta_load[2] ? mul_out[2] : beta;
+
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      if (resid_v[2]) begin
-        mul_a[part] = alpha;
-        mul_b[part] = q_data[32*part +: 32];
+      if (resid_v[1]) begin
+        mul_a[part] = alpha_now;
+        mul_b[part] = q_rd_data[32*part +: 32];
       end
       else begin
         mul_a[part] = row_pf_delay[2][32*part +: 32];
@@ -421,9 +430,9 @@ module dpd_cg
       end
     end
     for (int part = 0; part < 2; part++) begin
-      if (dir_v[2]) begin
-        mul_a[2+part] = beta;
-        mul_b[2+part] = p_data[32*part +: 32];
+      if (dir_v[1]) begin
+        mul_a[2+part] = beta_now;
+        mul_b[2+part] = p_rd_data[32*part +: 32];
       end
       else if (resid_v[7]) begin
         mul_a[2+part] = addc_out[part];
@@ -443,8 +452,8 @@ module dpd_cg
       mul_b[2] = recip_rr;
     end
     for (int part = 0; part < 2; part++) begin
-      mul_a[4+part] = alpha;
-      mul_b[4+part] = p_data[32*part +: 32];
+      mul_a[4+part] = alpha_now;
+      mul_b[4+part] = p_rd_data[32*part +: 32];
     end
   end
 
@@ -478,8 +487,8 @@ module dpd_cg
   end
 
   // energy and p'q terms
-  assign addt_a = row_v[4] ? mul_out[0] : mul_out[2];
-  assign addt_b = row_v[4] ? mul_out[1] : mul_out[3];
+  assign addt_a = row_v[5] ? mul_out[0] : mul_out[2];
+  assign addt_b = row_v[5] ? mul_out[1] : mul_out[3];
 
   dpd_f32_add u_term_add (
     .clk (clk),
@@ -488,15 +497,28 @@ module dpd_cg
     .sum (addt_out)
   );
 
-  assign term_valid = init_v[INIT_LAST] || resid_v[RESID_LAST] || row_v[ROW_LAST];
-  assign term_index = init_v[INIT_LAST] ? init_j[INIT_LAST]
-                      : (resid_v[RESID_LAST] ? resid_j[RESID_LAST] : row_j[ROW_LAST]);
+  // decode the term source a stage early
+  assign next_valid = init_v[INIT_LAST-1] || resid_v[RESID_LAST-1] || row_v[ROW_LAST-1];
+  assign next_index = init_v[INIT_LAST-1] ? init_j[INIT_LAST-1]
+                      : (resid_v[RESID_LAST-1] ? resid_j[RESID_LAST-1] : row_j[ROW_LAST-1]);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      term_valid <= 1'b0;
+    else
+      term_valid <= next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    term_index <= next_index;
+    term_kind <= init_v[INIT_LAST-1] ? KIND_RR_FIRST : (resid_v[RESID_LAST-1] ? KIND_RR_NEXT : KIND_PQ);
+  end
 
   dpd_sum4 u_sum (
     .clk        (clk),
     .rst        (rst),
-    .term_valid (term_valid),
-    .term_index (term_index),
+    .next_valid (next_valid),
+    .next_index (next_index),
     .term       (addt_out),
     .sum_valid  (sum_valid),
     .sum        (sum_out)
@@ -506,7 +528,7 @@ module dpd_cg
     if (rst)
       sum_kind <= KIND_NONE;
     else if (term_valid && term_index == 6'd0)
-      sum_kind <= init_v[INIT_LAST] ? KIND_RR_FIRST : (resid_v[RESID_LAST] ? KIND_RR_NEXT : KIND_PQ);
+      sum_kind <= term_kind;
   end
 
   // every sum goes through the reciprocal, r'r for the next beta and p'q for alpha
@@ -527,27 +549,23 @@ module dpd_cg
   end
 
   // scalar registers
+  // alpha_load and beta_load carry no reset because issue_alpha and issue_beta come from reset registers
+  // and clear them within three cycles, and the reset net is too slow for the stop decision behind them.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      alpha_load <= 2'b00;
-      beta_load <= 2'b00;
-    end
-    else begin
-      alpha_load <= {alpha_load[0], issue_alpha};
-      beta_load <= {beta_load[0], issue_beta};
-    end
+    alpha_load <= {alpha_load[1:0], issue_alpha};
+    beta_load <= {beta_load[1:0], issue_beta};
   end
 
   always_ff @(posedge clk) begin
     if (sum_rr_first || issue_beta)
       rr <= sum_out;
     if (sum_rr_first)
-      rr0_exp <= sum_out[30:23];
+      rr_floor <= (sum_out[30:23] > 8'd24) ? sum_out[30:23] - 8'd24 : 8'd0;
     if (recip_done && recip_kind != KIND_PQ)
       recip_rr <= recip_out;
-    if (alpha_load[1])
+    if (alpha_load[2])
       alpha <= mul_out[2];
-    if (beta_load[1])
+    if (beta_load[2])
       beta <= mul_out[2];
   end
 
@@ -598,7 +616,7 @@ module dpd_cg
   always_ff @(posedge clk) begin
     if (init_finish)
       block_exp <= ep_from_r;
-    else if (beta_load[1])
+    else if (beta_load[2])
       block_exp <= ((ep_from_r > ep_from_p) ? ep_from_r : ep_from_p) + 12'sd1;
   end
 
@@ -648,16 +666,22 @@ module dpd_cg
     x_wr_data <= x_next;
   end
 
-  // columns: p18 of the new p in the direction sweep, or of the file's p
+  // columns: p18 of the new p in the direction sweep or of the file's p, converted ahead of the select
   for (genvar part = 0; part < 2; part++) begin : g_p18
-    assign p18_in[part] = dir_v[7] ? addc_out[part] : p_data[32*part +: 32];
+    dpd_f32_to_int #(
+      .WIDTH (P18_W)
+    ) u_dir_p18 (
+      .a      (addc_out[part]),
+      .scale  (col_scale),
+      .result (p18_dir[part])
+    );
 
     dpd_f32_to_int #(
       .WIDTH (P18_W)
-    ) u_p18 (
-      .a      (p18_in[part]),
+    ) u_file_p18 (
+      .a      (p_data[32*part +: 32]),
       .scale  (col_scale),
-      .result (p18_out[part])
+      .result (p18_file[part])
     );
   end
 
@@ -671,8 +695,8 @@ module dpd_cg
   always_ff @(posedge clk) begin
     col_j <= dir_v[7] ? dir_j[7] : col_jd[2];
     col_group <= dir_v[7] ? GROUP_W'(0) : col_gd[2];
-    col_p18 <= {p18_out[1], p18_out[0]};
-    col_pf <= {p18_in[1], p18_in[0]};
+    col_p18 <= dir_v[7] ? {p18_dir[1], p18_dir[0]} : {p18_file[1], p18_file[0]};
+    col_pf <= dir_v[7] ? {addc_out[1], addc_out[0]} : p_data;
   end
 
   // iteration length, from the first column to the next iteration's or to the last solution write

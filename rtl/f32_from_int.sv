@@ -14,7 +14,7 @@ module dpd_f32_from_int #(
 
   logic               conv_sign;
   logic [WIDTH-1:0]   conv_magnitude;
-  logic signed [11:0] conv_scale;
+  logic signed [13:0] conv_bias;
 
   logic [POS_W-1:0]   lead_position;
   // verilator lint_off UNUSEDSIGNAL
@@ -28,7 +28,7 @@ module dpd_f32_from_int #(
   always_ff @(posedge clk) begin
     conv_sign <= value[WIDTH-1];
     conv_magnitude <= magnitude_next;
-    conv_scale <= scale;
+    conv_bias <= 14'(scale) + 14'sd127;
   end
 
   // find the leading one
@@ -42,7 +42,7 @@ module dpd_f32_from_int #(
 
   // truncate to 24 significant bits
   assign normalized = conv_magnitude << (POS_W'(WIDTH - 1) - lead_position);
-  assign result_exp = 14'(lead_position) + 14'(conv_scale) + 14'sd127;
+  assign result_exp = 14'(lead_position) + conv_bias;
 
   // pack
   always_ff @(posedge clk) begin

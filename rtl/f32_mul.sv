@@ -6,50 +6,68 @@ module dpd_f32_mul (
   output logic [31:0] product
 );
 
+  logic [31:0] a_hold;
+  logic [31:0] b_hold;
   logic [23:0] a_mant;
   logic [23:0] b_mant;
+  logic [8:0]  exp_sum;
+  logic        input_zero;
 
-  logic        mul_zero;
   logic        mul_sign;
-  logic [8:0]  mul_exp_sum;
-  logic [31:0] mul_low;
-  logic [31:0] mul_mid;
-  logic [31:0] mul_high;
+  logic        zero_low;
+  logic        zero_high;
+  logic        over_low;
+  logic        over_high;
+  logic [7:0]  pack_exp_low;
+  logic [7:0]  pack_exp_high;
+  logic [29:0] mul_part [0:3];
 
   // verilator lint_off UNUSEDSIGNAL
   logic [47:0] full;
   // verilator lint_on UNUSEDSIGNAL
   logic        carry_out;
   logic [22:0] fraction;
-  logic [10:0] result_exp;
 
-  assign a_mant = {1'b1, a[22:0]};
-  assign b_mant = {1'b1, b[22:0]};
-
-  // split the multiplier in three to cut the first stage
+  // register the operands so that the caller's select gets its own cycle
   always_ff @(posedge clk) begin
-    mul_zero <= (a[30:23] == 8'd0) | (b[30:23] == 8'd0);
-    mul_sign <= a[31] ^ b[31];
-    mul_exp_sum <= {1'b0, a[30:23]} + {1'b0, b[30:23]};
-    mul_low <= a_mant * b_mant[7:0];
-    mul_mid <= a_mant * b_mant[15:8];
-    mul_high <= a_mant * b_mant[23:16];
+    a_hold <= a;
+    b_hold <= b;
   end
 
-  // join the thirds and normalize
-  assign full = {16'd0, mul_low} + {8'd0, mul_mid, 8'd0} + {mul_high, 16'd0};
+  assign a_mant = {1'b1, a_hold[22:0]};
+  assign b_mant = {1'b1, b_hold[22:0]};
+
+  // exponent sum, biased twice, for a product below 2 and for one of 2 or more
+  assign exp_sum = {1'b0, a_hold[30:23]} + {1'b0, b_hold[30:23]};
+  assign input_zero = (a_hold[30:23] == 8'd0) || (b_hold[30:23] == 8'd0);
+
+  // split the multiplier in four and settle the exponent cases ahead of the join
+  always_ff @(posedge clk) begin
+    mul_sign <= a_hold[31] ^ b_hold[31];
+    zero_low <= input_zero || exp_sum <= 9'd127;
+    zero_high <= input_zero || exp_sum <= 9'd126;
+    over_low <= exp_sum >= 9'd383;
+    over_high <= exp_sum >= 9'd382;
+    pack_exp_low <= exp_sum[7:0] - 8'd127;
+    pack_exp_high <= exp_sum[7:0] - 8'd126;
+    for (int part = 0; part < 4; part++)
+      mul_part[part] <= a_mant * b_mant[6*part +: 6];
+  end
+
+  // join the quarters and normalize
+  assign full = {18'd0, mul_part[0]} + {12'd0, mul_part[1], 6'd0} + {6'd0, mul_part[2], 12'd0}
+                + {mul_part[3], 18'd0};
   assign carry_out = full[47];
   assign fraction = carry_out ? full[46:24] : full[45:23];
-  assign result_exp = {2'b00, mul_exp_sum} - 11'd127 + {10'd0, carry_out};
 
   // pack
   always_ff @(posedge clk) begin
-    if (mul_zero || result_exp[10] || result_exp == 11'd0)
+    if (carry_out ? zero_high : zero_low)
       product <= 32'd0;
-    else if (result_exp >= 11'd256)
+    else if (carry_out ? over_high : over_low)
       product <= {mul_sign, 31'h7fffffff};
     else
-      product <= {mul_sign, result_exp[7:0], fraction};
+      product <= {mul_sign, carry_out ? pack_exp_high : pack_exp_low, fraction};
   end
 
 endmodule

@@ -22,6 +22,7 @@ module dpd_f32_recip (
 
   logic [27:0] trial [1:7];
   logic [2:0]  digit;
+  logic        fits [1:8];
   logic [23:0] remainder_next;
 
   assign a_mant = {1'b1, a[22:0]};
@@ -63,19 +64,22 @@ module dpd_f32_recip (
 
   // one radix-8 digit of floor(2^47 / M) a step, starting from 2^26
   always_comb begin
-    digit = 3'd0;
+    fits[8] = 1'b0;
     for (int index = 1; index < 8; index++) begin
       trial[index] = {1'b0, remainder} - {1'b0, multiple[index]};
-      if (!trial[index][27])
-        digit = 3'(index);
+      fits[index] = !trial[index][27];
     end
   end
 
+  // every trial up to the digit fits, so the digit's trial is the last one that does
   always_comb begin
-    remainder_next = remainder[23:0];
+    digit = 3'd0;
+    remainder_next = fits[1] ? 24'd0 : remainder[23:0];
     for (int index = 1; index < 8; index++) begin
-      if (digit == 3'(index))
-        remainder_next = trial[index][23:0];
+      if (fits[index] && !fits[index+1]) begin
+        digit = digit | 3'(index);
+        remainder_next = remainder_next | trial[index][23:0];
+      end
     end
   end
 

@@ -2,48 +2,62 @@
 module dpd_sum4 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        term_valid,
-  input  logic [5:0]  term_index,
+  input  logic        next_valid,
+  input  logic [5:0]  next_index,
   input  logic [31:0] term,
   output logic        sum_valid,
   output logic [31:0] sum
 );
 
-  // slots 0 to 3 hold the partial sums, 4 and 5 the pair sums
-  localparam logic [2:0] SLOT_FINAL = 3'd6;
+  // slots 0 to 3 hold the partial sums, 4 and 5 the pair sums, and 6 marks the final add
+  localparam int SLOTS = 7;
 
-  logic [31:0] slot [0:5];
+  logic [31:0]      slot [0:5];
 
-  logic [2:0]  flight_slot [1:3];
-  logic        flight_valid [1:3];
+  logic [SLOTS-1:0] flight [1:3];
 
-  logic        combine_active;
-  logic        low_issued;
-  logic        high_issued;
-  logic        final_issued;
+  logic             term_valid;
+  logic [3:0]       term_hot;
+  logic             term_first;
+  logic             term_last;
 
-  logic        issue_valid;
-  logic [2:0]  issue_slot;
-  logic [31:0] issue_a;
-  logic [31:0] issue_b;
-  logic [31:0] adder_out;
+  logic             combine_active;
+  logic             low_issued;
+  logic             high_issued;
+  logic             final_issued;
 
-  logic        slot_ready [0:5];
-  logic [31:0] slot_value [0:5];
+  logic [SLOTS-1:0] issue_hot;
+  logic [31:0]      issue_a;
+  logic [31:0]      issue_b;
+  logic [31:0]      adder_out;
 
-  logic        issue_low;
-  logic        issue_high;
-  logic        issue_final;
+  logic             slot_ready [0:5];
+  logic [31:0]      slot_value [0:5];
+
+  logic             issue_low;
+  logic             issue_high;
+  logic             issue_final;
+
+  // decode the arriving term a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst)
+      term_valid <= 1'b0;
+    else
+      term_valid <= next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++)
+      term_hot[index] <= (next_index[1:0] == 2'(index));
+    term_first <= (next_index[5:2] == 4'd0);
+    term_last <= (next_index == 6'd63);
+  end
 
   // a slot is ready once no add in the first two stages targets it
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      slot_ready[index] = !(flight_valid[1] && flight_slot[1] == 3'(index))
-                          && !(flight_valid[2] && flight_slot[2] == 3'(index));
-      if (flight_valid[3] && flight_slot[3] == 3'(index))
-        slot_value[index] = adder_out;
-      else
-        slot_value[index] = slot[index];
+      slot_ready[index] = !flight[1][index] && !flight[2][index];
+      slot_value[index] = flight[3][index] ? adder_out : slot[index];
     end
   end
 
@@ -54,27 +68,30 @@ module dpd_sum4 (
                        && slot_ready[4] && slot_ready[5];
 
   always_comb begin
-    issue_valid = 1'b1;
-    issue_slot = {1'b0, term_index[1:0]};
-    issue_a = (term_index[5:2] == 4'd0) ? 32'd0 : slot_value[{1'b0, term_index[1:0]}];
+    issue_hot = '0;
+    issue_a = '0;
     issue_b = term;
     if (issue_low) begin
-      issue_slot = 3'd4;
+      issue_hot[4] = 1'b1;
       issue_a = slot_value[0];
       issue_b = slot_value[1];
     end
     else if (issue_high) begin
-      issue_slot = 3'd5;
+      issue_hot[5] = 1'b1;
       issue_a = slot_value[2];
       issue_b = slot_value[3];
     end
     else if (issue_final) begin
-      issue_slot = SLOT_FINAL;
+      issue_hot[6] = 1'b1;
       issue_a = slot_value[4];
       issue_b = slot_value[5];
     end
-    else if (!term_valid) begin
-      issue_valid = 1'b0;
+    else begin
+      for (int index = 0; index < 4; index++) begin
+        issue_hot[index] = term_valid && term_hot[index];
+        if (term_hot[index] && !term_first)
+          issue_a = issue_a | slot_value[index];
+      end
     end
   end
 
@@ -85,30 +102,24 @@ module dpd_sum4 (
     .sum (adder_out)
   );
 
-  // track the adds in flight
+  // track the adds in flight, one-hot by target
   always_ff @(posedge clk) begin
     if (rst) begin
-      flight_valid[1] <= 1'b0;
-      flight_valid[2] <= 1'b0;
-      flight_valid[3] <= 1'b0;
+      flight[1] <= '0;
+      flight[2] <= '0;
+      flight[3] <= '0;
     end
     else begin
-      flight_valid[1] <= issue_valid;
-      flight_valid[2] <= flight_valid[1];
-      flight_valid[3] <= flight_valid[2];
+      flight[1] <= issue_hot;
+      flight[2] <= flight[1];
+      flight[3] <= flight[2];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    flight_slot[1] <= issue_slot;
-    flight_slot[2] <= flight_slot[1];
-    flight_slot[3] <= flight_slot[2];
   end
 
   // write back
   always_ff @(posedge clk) begin
     for (int index = 0; index < 6; index++) begin
-      if (flight_valid[3] && flight_slot[3] == 3'(index))
+      if (flight[3][index])
         slot[index] <= adder_out;
     end
   end
@@ -121,7 +132,7 @@ module dpd_sum4 (
       high_issued <= 1'b0;
       final_issued <= 1'b0;
     end
-    else if (term_valid && term_index == 6'd63) begin
+    else if (term_valid && term_last) begin
       combine_active <= 1'b1;
       low_issued <= 1'b0;
       high_issued <= 1'b0;
@@ -134,12 +145,12 @@ module dpd_sum4 (
         high_issued <= 1'b1;
       if (issue_final)
         final_issued <= 1'b1;
-      if (flight_valid[3] && flight_slot[3] == SLOT_FINAL)
+      if (flight[3][6])
         combine_active <= 1'b0;
     end
   end
 
-  assign sum_valid = flight_valid[3] && flight_slot[3] == SLOT_FINAL;
+  assign sum_valid = flight[3][6];
   assign sum = adder_out;
 
 endmodule
