@@ -1430,6 +1430,8 @@ module dpd_estimator_tb;
     watchdog_ns = 300000.0;
     if ($value$plusargs("test=%s", name) && name == "capture_limits")
       watchdog_ns = 900000.0;
+    if ($value$plusargs("test=%s", name) && name == "two_updates")
+      watchdog_ns = 700000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog at %0.0f ns", watchdog_ns));

@@ -27,8 +27,12 @@ module reset_checker (
   always @(posedge rst_n)
     rise_time = $realtime;
 
-  always @(negedge clk)
+  logic        rst_n_half = 1'b1;
+
+  always @(negedge clk) begin
     sampled = held_low;
+    rst_n_half = rst_n;
+  end
 
   // A domain is in reset from the first edge after the pin falls to the third edge after it rises
   always @(posedge clk) begin
@@ -39,8 +43,9 @@ module reset_checker (
         $display("BENCH ERROR %0.3f ns: handshake outputs %b of domain %0d high while in reset", $realtime, sampled, domain);
       end
     end
-    // A pin that moves exactly at this edge counts from the next one
-    if ((fell && fall_time < $realtime) || (!rst_n && fall_time < $realtime) || (rst_n && rise_time == $realtime && forbidden)) begin
+    // A pin that moves exactly at this edge counts from the next one. A pin held low is judged by
+    // its value half a period earlier, so the order of processes at this edge does not matter.
+    if ((fell && fall_time < $realtime) || (!rst_n && !rst_n_half) || (rst_n && rise_time == $realtime && forbidden)) begin
       if (!forbidden)
         windows++;
       forbidden = 1'b1;
