@@ -283,7 +283,7 @@ def check_scan(check, design, masters):
         """Readers on a pin, also behind buffers and inverters that repair put on the net"""
         found = []
         nets = [net]
-        for _ in range(10):
+        for _ in range(40):
             following = []
             for current in nets:
                 for instance, reader_pin in readers.get(current, []):
