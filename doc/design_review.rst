@@ -130,7 +130,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        explodes once CG has converged
      - Serious
      - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-24`` of its start
-     - Model ``test_short_capture``; bench ``workload`` (case ``n16_d3_stop``)
+     - Model ``test_short_capture``; bench ``capture_limits`` (case ``n16_d3_stop``)
    * - R2-4
      - A low ``m_ref_tvalid`` does not show that the pass-through is empty
      - Serious
