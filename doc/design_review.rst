@@ -158,8 +158,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - None in the design; the interface requires continuous streams during a capture
      - Stated in the interface; not tested
    * - OWN-2
-     - The scalar unit's tail (124 cycles) plus the array's column-to-row latency (16 at
-       seven lanes) exceeds the seven-lane iteration budget of 775 by up to 5 cycles
+     - The scalar unit's tail (124 cycles) plus the array's column-to-row latency (17 at
+       seven lanes) exceeds the seven-lane iteration budget of 775 by up to 6 cycles
      - Minor
      - None at the chosen three lanes, where the iteration takes about 1,541 of 1,555
        cycles; seven lanes would need a shorter tail

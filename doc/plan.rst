@@ -321,7 +321,7 @@ Cycle budgets
    * - CG iteration, core cycles
      - ``4096 / LANES + 190``
      - product ``64 * ceil(64 / LANES)`` plus a tail of 124 cycles in the scalar unit
-       and 9 to 16 in the array: 1,541 at three lanes
+       and 10 to 17 in the array: 1,541 at three lanes
    * - Pass-through, sample cycles
      - 6
      - 4 in both modes and across a switch

@@ -139,24 +139,41 @@ module dpd_array
     column_pf <= col_pf;
   end
 
-  // Column pipeline: p18 meets the read word three cycles on, p_i the sum six cycles on
+  // Column pipeline: p18 meets the read word three cycles on, p_i the sum seven cycles on
   logic [2:0]        pipe_first;
   logic [2:0]        pipe_last;
   logic [2:0][35:0]  pipe_p18;
-  logic [5:0]        pipe_end;
-  logic [5:0][6:0]   pipe_base;
-  logic [5:0][63:0]  pipe_pf;
+  logic [6:0]        pipe_end;
+  logic [6:0][6:0]   pipe_base;
+  logic [6:0][63:0]  pipe_pf;
 
   always_ff @(posedge clk) begin
     if (rst)
       pipe_end <= '0;
     else
-      pipe_end <= {pipe_end[4:0], column_valid && column_j == 6'd63};
+      pipe_end <= {pipe_end[5:0], column_valid && column_j == 6'd63};
     pipe_first <= {pipe_first[1:0], column_j == 6'd0};
     pipe_last <= {pipe_last[1:0], column_j == 6'd63};
     pipe_p18 <= {pipe_p18[1:0], column_p18};
-    pipe_base <= {pipe_base[4:0], column_base};
-    pipe_pf <= {pipe_pf[4:0], column_pf};
+    pipe_base <= {pipe_base[5:0], column_base};
+    pipe_pf <= {pipe_pf[5:0], column_pf};
+  end
+
+  // Delay the build requests one cycle, because the lane sum now comes a cycle later than the
+  // control's walk assumes. The last Gram write still lands two cycles ahead of build_done.
+  logic [GRAM_BANKS-1:0]      request_read;
+  logic [GRAM_BANKS-1:0][7:0] request_addr;
+  logic [GRAM_BANKS-1:0][2:0] request_lane;
+  logic                       request_first;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      request_read <= '0;
+    else
+      request_read <= bank_read;
+    request_addr <= bank_addr;
+    request_lane <= bank_lane;
+    request_first <= bank_first;
   end
 
   // Gram store
@@ -173,10 +190,10 @@ module dpd_array
   dpd_gram_store u_gram (
     .clk           (clk),
     .rst           (rst),
-    .build_read    (bank_read),
-    .build_addr    (bank_addr),
-    .build_lane    (bank_lane),
-    .build_first   (bank_first),
+    .build_read    (request_read),
+    .build_addr    (request_addr),
+    .build_lane    (request_lane),
+    .build_first   (request_first),
     .lane_re       (build_re),
     .lane_im       (build_im),
     .column_valid  (column_valid),
@@ -203,7 +220,7 @@ module dpd_array
       .product_last  (pipe_last[2]),
       .product_entry (product_entry[lane]),
       .product_p18   (pipe_p18[2]),
-      .product_pf    (pipe_pf[5]),
+      .product_pf    (pipe_pf[6]),
       .build_re      (build_re[lane]),
       .build_im      (build_im[lane]),
       .hold_re       (hold_re[lane]),
@@ -216,8 +233,8 @@ module dpd_array
   dpd_row_drain u_drain (
     .clk        (clk),
     .rst        (rst),
-    .group_end  (pipe_end[5]),
-    .group_base (pipe_base[5]),
+    .group_end  (pipe_end[6]),
+    .group_base (pipe_base[6]),
     .hold_re    (hold_re),
     .hold_im    (hold_im),
     .hold_pf    (hold_pf),
