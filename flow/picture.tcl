@@ -23,5 +23,5 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Draw the whole die
 set die [ord::get_die_area]
-save_image -area $die -width 800 $::env(PICTURE_PNG)
+save_image -area $die -width 1200 $::env(PICTURE_PNG)
 exit

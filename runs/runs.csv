@@ -5,3 +5,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 001-l6,2026-12-22,960a848,6,synthesis,149087,40063.6,-315,-251684,,,,001-lane-count.rst
 002-l3,2026-12-22,960a848,3,placement,132516,36942,-188,-62473,,,,002-first-placement.rst
 003,2026-12-22,af861e8,3,placement,132357,38644,-70.1,-4734,,,,003-placed-timing-fixes.rst
+004,2026-12-22,73ad028,3,placement,130506,38920,8.2,0,,,,004-lane-stage.rst

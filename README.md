@@ -9,31 +9,37 @@ ASAP7 block at 1.175 GHz with 17 SRAM macros.
 
 <img src="doc/images/placed.png" width="480" alt="Placed dpd_estimator: Gram and capture bank columns facing logic channels, register files in the east region">
 
-The picture shows the placed design of run 002 (`runs/002-first-placement.rst`).
+The picture shows the placed design of run 004 (`runs/004-lane-stage.rst`).
 
 ## Status
 
 The design is at its trial netlist: specification, reference model, RTL, testbench,
 constraints by mode, synthesis and placement at full size. It is not routed and not
-signed off. Open items stand in `signoff/pending`, and the review table in
+signed off. Open items stand in `signoff/pending` (the mutants), and the review table in
 `doc/design_review.rst` names the test or run that covers each finding.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 110,720 (corrected plan: about 112,000) | run 003, `af861e8` |
-| Placed cells | planned 80,000 | 132,357 | run 003, `af861e8` |
-| Starting utilization | 63% | 63.0% | run 003, `af861e8` |
-| Placed setup WNS at SS, `func_a` and `func_b` | within about 5% of 851 ps (-43 ps) | -70.1 ps, open | run 003, `af861e8` |
-| Placed setup WNS, `shift` | met | +441.8 ps | run 003, `af861e8` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | sign-off bench check, `e192ce7` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,540 - 1,365.3 = 174.7 | sign-off bench check, `e192ce7` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | sign-off bench check, `e192ce7` |
-| Testbench runs | all pass | 10 of 10 | sign-off bench check, `e192ce7` |
-| Mutants caught, all modules / control | 85% / 70% | 80% (24 of 30), open / passed | sign-off mutants check, working tree of `e192ce7` |
-| Equivalence, placed netlist to RTL | proved | proved | CI steps on `2c5eed0` |
-| Constraints in every mode (`signoff run --early`) | pass | pass | CI steps on `2c5eed0` |
+| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | run 004, `73ad028` |
+| Placed cells | planned 80,000 | 130,506 | run 004, `73ad028` |
+| Starting utilization | 63% | 63.0% | run 004, `73ad028` |
+| Placed setup WNS at SS, `func_a` and `func_b` | within about 5% of 851 ps | +8.2 ps | run 004, `73ad028` |
+| Placed setup WNS, `shift` | met | +509.9 ps | run 004, `73ad028` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 004, `73ad028` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 004, `73ad028` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 004, `73ad028` |
+| Testbench runs | all pass | 10 of 10 | run 004, `73ad028` |
+| Mutants caught, all modules / control | 85% / 70% | 80% (24 of 30), open / 75% | run 004, `73ad028` |
+| Equivalence, placed netlist to RTL | proved | proved | run 004, `73ad028` |
+| Constraints in every mode (`signoff run --early`) | pass | pass | run 004, `73ad028` |
 | Insertion delay, skew, hold, IR drop, SLVT share | see `doc/plan.rst` | not measured | no clock tree or routing yet |
+
+Open work, in order: better tests for the six surviving mutants; the clock trees,
+routing, GDS and the whole sign-off run in every mode; hold and the fast corner, which
+no run has timed yet. Own simulations of netlists must use cell models built from the
+Liberty functions, as the sign-off command does: under Verilator the kit's Verilog
+models of the flip-flops act as latches, which broke the synchronizers in a trial run.
 
 ## Documents
 
