@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $::env(FLOW_PLAN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set band_height 16.0
+set band_height 32.0
 set pin_y {}
 foreach port {s_ref_tvalid m_ref_tvalid} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]

@@ -33,6 +33,25 @@ proc clock_root {inst} {
     return ""
 }
 
+# Find the logic channel that holds a location, or the nearest one
+set channels [lsort -real -index 1 [lmap name [array names region] {list $name {*}$region($name)}]]
+proc channel_index {x} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best 0
+    set nearest 1e12
+    set index 0
+    foreach channel $::channels {
+        lassign $channel name low high
+        set distance [expr {max(0.0, $low * $dbu - $x, $x - $high * $dbu)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+
 # Sort the scan flops into the two roots
 set flops [dict create core {} sample {}]
 foreach inst [$block getInsts] {
@@ -63,8 +82,18 @@ foreach root {core sample} {
     set length [expr {int(ceil(double([llength $placed]) / $count))}]
     for {set chain 0} {$chain < $count} {incr chain} {
         set strip [lrange $placed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        set strip [lsort -integer -index 1 $strip]
-        set order [lmap entry $strip {lindex $entry 2}]
+        # Run up and down each channel of the strip in turn, west to east, so that a chain crosses
+        # each memory column at most once
+        set keyed {}
+        foreach entry $strip {
+            lassign $entry x y inst
+            set channel [channel_index $x]
+            set height [expr {$channel % 2 ? -$y : $y}]
+            lappend keyed [list $channel $height $inst]
+        }
+        set keyed [lsort -integer -index 1 $keyed]
+        set keyed [lsort -integer -index 0 $keyed]
+        set order [lmap entry $keyed {lindex $entry 2}]
 
         # Keep a synchronizer's first stage off the end of a chain by moving it to the front
         foreach pattern $scan_no_tail {
