@@ -21,6 +21,10 @@ SLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
     $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+FAST_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
 VT_TAG = $(patsubst %VT,%,$(1))
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
@@ -43,7 +47,7 @@ SYNTH_RTL = $(SYNTH_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
 stamp = sha256sum $(2) | sed 's| .*||' > $(1).new; echo '$(3)' >> $(1).new; \
     if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth floorplan place early always picture
+.PHONY: synth floorplan place cts route finish gds early always picture
 
 always:
 
@@ -108,6 +112,58 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.stamp
 	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --plan $(FLOW_DIR)/plan.json $(addprefix --lef ,$(LEFS))
 
 place: $(FLOW_DIR)/placed.odb
+
+# Clock trees, with setup and hold repaired at both corners, and shift hold
+
+CORNER_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_SHIFT_SDC=constraints/dpd_estimator_shift.sdc
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/placed.odb always
+	@$(call stamp,$@,$(FLOW_DIR)/placed.def $(wildcard constraints/*) flow/cts.tcl flow/hold_shift.tcl \
+	    flow/libraries.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	@echo "cts: running the clock tree stage"
+	@$(CORNER_ENV) $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -E "^cts:" $(FLOW_DIR)/cts.log
+	@$(CORNER_ENV) $(PNR_RUN) flow/hold_shift.tcl > $(FLOW_DIR)/hold_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_shift.log; exit 1; }
+
+cts: $(FLOW_DIR)/cts.odb
+
+# Global and detailed routing, with setup and hold repaired on the global routes
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb always
+	@$(call stamp,$@,$(FLOW_DIR)/cts.odb $(wildcard constraints/*) flow/route.tcl flow/libraries.tcl,$(MAIN_SDC))
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.stamp
+	@echo "route: running the routing stage"
+	@$(CORNER_ENV) $(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+
+route: $(FLOW_DIR)/routed.odb
+
+# Fill, extraction and the final netlist, DEF and parasitics
+
+FINISH_FROM ?= routed
+
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/$(FINISH_FROM).odb always
+	@$(call stamp,$@,$(FLOW_DIR)/$(FINISH_FROM).odb $(wildcard constraints/*) flow/finish.tcl flow/libraries.tcl,$(MAIN_SDC))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.stamp
+	@echo "finish: filling and extracting $(FINISH_FROM).odb"
+	@$(CORNER_ENV) FLOW_FROM=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
+
+finish: $(FLOW_DIR)/final.odb
+
+# Stream the final layout with the cells' layouts. The memories' views have no layout.
+
+$(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.odb
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_DIR)/final.def --top $(DESIGN_TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LEFS)) \
+	    $(addprefix --gds ,$(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)) \
+	    --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/gds.log | tail -3
+
+gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 # Constraints and taps on the placed design
 

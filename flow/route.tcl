@@ -1,0 +1,38 @@
+# Routing
+
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+read_db $flow_dir/cts.odb
+source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Route globally and report the congestion
+global_route -congestion_report_file $flow_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $flow_dir/global_route.odb
+if {[info exists ::env(FLOW_GLOBAL_ONLY)]} {
+    exit
+}
+
+# Route in detail
+detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
+check_antennas
+write_db $flow_dir/routed.odb
