@@ -2,6 +2,7 @@
 
 include flow.mk
 include model.mk
+include sim.mk
 
 # Remove a stage's result when its recipe or its check fails, so that the next run repeats it
 .DELETE_ON_ERROR:
