@@ -106,7 +106,9 @@
    "+test=backpressure",
    "+test=capture_limits",
    "+test=packets",
-   "+test=two_updates"
+   "+test=two_updates",
+   "+test=orders",
+   "+test=capture_faults"
   ]
  },
  "spec": "doc/plan.rst",

@@ -277,6 +277,11 @@ Responses and events
      - ``BAD_VALUE``
      - Value outside the register's range; the register keeps its value
 
+A packet with several faults gets the status of the first that applies, in the order
+``UNKNOWN``, ``MALFORMED``, ``BAD_ADDRESS``, ``BUSY``, ``BAD_VALUE``. A ``WRITE`` of an
+out-of-range value while an update runs is therefore answered ``BUSY``, and a malformed
+``START`` during an update ``MALFORMED``.
+
 .. list-table:: Event codes
    :header-rows: 1
 
@@ -297,10 +302,12 @@ Responses and events
      - After the identity vector sent after a core reset is taken
 
 Words leave in the order they are made. An event and a response made in the same
-cycle leave event first. At most one event of each code waits; a second one of the
-same code before the first leaves is not possible in normal operation, since each
-needs a new packet. ``s_cfg_ready`` is low while a response or event waits for
-``m_cfg_ready``, so back-pressure on ``m_cfg_ready`` stops the packet input too.
+cycle leave event first. Events that fall due in the same cycle leave one a cycle,
+lowest code first, so ``SWITCH_DONE`` goes ahead of a ``READY`` due with it. At most
+one event of each code waits; a second one of the same code before the first leaves
+is not possible in normal operation, since each needs a new packet. ``s_cfg_ready``
+is low while a response or event waits for ``m_cfg_ready``, so back-pressure on
+``m_cfg_ready`` stops the packet input too.
 
 Registers
 ---------

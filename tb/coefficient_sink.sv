@@ -20,6 +20,7 @@ module coefficient_sink (
   longint      first_word_cycle = 0;
   int          stall_percent = 0;
   bit          stall = 1'b0;
+  bit          hold_last = 1'b0;
   bit          enabled = 1'b0;
   int          errors = 0;
   realtime     reset_fall_time = -1.0;
@@ -74,8 +75,9 @@ module coefficient_sink (
       next_address = 0;
     previous_edge = $realtime;
 
+    // Keep the last word of a send waiting on request
     #0.05;
-    m_coef_ready = !stall && ($urandom_range(99) >= stall_percent);
+    m_coef_ready = !stall && !(hold_last && m_coef_valid && m_coef_addr == 6'd63) && ($urandom_range(99) >= stall_percent);
   end
 
 endmodule

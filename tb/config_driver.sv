@@ -241,7 +241,8 @@ module config_driver (
   endtask
 
   // Wait for an event of one code and take it from the queue
-  bit event_found = 1'b0;
+  bit     event_found = 1'b0;
+  longint event_cycle = 0;
 
   task automatic wait_event(input logic [3:0] code, input int max_cycles, output logic [19:0] argument);
     int count;
@@ -253,6 +254,7 @@ module config_driver (
         if (events[i][27:24] == code) begin
           argument    = events[i][19:0];
           event_found = 1'b1;
+          event_cycle = event_cycles[i];
           events.delete(i);
           event_cycles.delete(i);
           return;

@@ -312,6 +312,10 @@ module dpd_estimator_tb;
   int      passthrough_worst = 0;
   string   test;
 
+  // A pause of the reference stream alone in the next capture, after so many of its beats
+  int      capture_gap_after = -1;
+  int      capture_gap_cycles = 0;
+
   task automatic wait_root(input int cycles);
     repeat (cycles) @(posedge root_clk);
   endtask
@@ -498,10 +502,20 @@ module dpd_estimator_tb;
     u_receiver.enabled    = 1'b1;
     u_receiver.must_accept = 1'b1;
     count = 0;
-    while (u_precoder.accepted < first + length + delay && count < 4 * (length + delay) + 100) begin
+    while (u_precoder.accepted < first + length + delay && count < 4 * (length + delay) + 100 + capture_gap_cycles) begin
       @(posedge precoder_clk);
       count++;
+      if (capture_gap_after >= 0 && u_precoder.accepted >= first + capture_gap_after) begin
+        $display("bench: reference paused for %0d cycles after %0d capture beats, observation running", capture_gap_cycles, capture_gap_after);
+        u_precoder.hold = 1'b1;
+        repeat (capture_gap_cycles) @(posedge precoder_clk);
+        count += capture_gap_cycles;
+        u_precoder.hold = 1'b0;
+        capture_gap_after = -1;
+      end
     end
+    capture_gap_after  = -1;
+    capture_gap_cycles = 0;
     wait_root(1);
     #0.1;
     u_receiver.must_accept = 1'b0;
@@ -543,7 +557,7 @@ module dpd_estimator_tb;
     measured = u_coefficients.last_word_cycle - start_response_cycle;
 
     u_config.read_register(STATUS, status);
-    if (status[0] || status[4] || status[6])
+    if (status[0] || status[4] || status[5] || status[6])
       fail($sformatf("STATUS %h after UPDATE_DONE", status));
     if (int'(status[15:8]) != applied)
       fail($sformatf("STATUS reports %0d iterations, expected %0d", status[15:8], applied));
@@ -555,12 +569,13 @@ module dpd_estimator_tb;
     if (longint'(update_cycles) < measured - 3 || longint'(update_cycles) > measured + 3)
       fail($sformatf("PERF_UPDATE %0d, measured %0d core cycles", update_cycles, measured));
 
-    // Hold the counters to the lanes' own minimum and the measured update time
+    // Hold the counters to the lanes' own minimum and the measured update time. A CG that stops
+    // early may have run one more product, whose p'q ended it.
     if (lanes > 0) begin
       if (int'(gram) < 2048 / lanes || (applied > 0 && int'(cg) < 4096 / lanes))
         fail($sformatf("PERF_GRAM %0d or PERF_CG %0d below what %0d lanes can do", gram, cg, lanes));
     end
-    if (longint'(u_coefficients.last_word_cycle - capture_end_cycle) > longint'(length) * gram + longint'(applied) * cg + 1000)
+    if (longint'(u_coefficients.last_word_cycle - capture_end_cycle) > longint'(length) * gram + longint'(applied + int'(stopped_early)) * cg + 1000)
       fail($sformatf("update took %0d core cycles after the capture, more than PERF_GRAM %0d and PERF_CG %0d allow",
                      u_coefficients.last_word_cycle - capture_end_cycle, gram, cg));
     if (int'(gram) > worst_gram)
@@ -781,6 +796,7 @@ module dpd_estimator_tb;
   string case_largest_delay = "n64_d255_load";
   string case_long          = "n1024_d40";
   string case_two_updates   = "n256_two_updates";
+  string case_cancellation  = "n128_cancellation";
 
   logic [63:0] vector_a[64];
   bit          switch_requested;
@@ -1201,6 +1217,11 @@ module dpd_estimator_tb;
     power_up();
     read_lanes();
     run_case(case_two_updates, 0, 1'b1);
+
+    // The capture counts beats, so a pause of the reference alone that outlasts the observation
+    // still takes x(0) to x(N-1)
+    capture_gap_after  = 128;
+    capture_gap_cycles = 120;
     run_case(case_two_updates, 1, 1'b0);
     settle_traffic();
     check_latency("at the end", worst);
@@ -1403,6 +1424,244 @@ module dpd_estimator_tb;
     print_figures();
   endtask
 
+  // One trial of READY against SWITCH_DONE: the switch waits in its drain on m_ref_tready and
+  // the identity send on its last word, and each is released at a chosen core cycle
+  task automatic event_trial(input int delay, output longint ready_at, output longint switch_at, output longint last_at);
+    logic [19:0] argument;
+    int          count;
+    longint      release_cycle;
+    u_actuator.stall = 1'b1;
+    wait_root(20);
+    u_coefficients.hold_last = 1'b1;
+    pulse_reset(1'b1, 1'b0, 10.0);
+    count = 0;
+    while (!(m_coef_valid === 1'b1 && m_coef_addr == 6'd63) && count < 2000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (count >= 2000)
+      fail("the identity send never offered its last word");
+    request_switch(1'b0);
+    wait_core(40);
+    if (s_obs_tready !== 1'b0 || m_ref_tvalid !== 1'b1)
+      fail("the switch is not waiting in its drain");
+    inputs_closed = 1'b1;
+
+    @(posedge core_clk);
+    #0.2;
+    release_cycle = u_config.cycle;
+    u_actuator.stall = 1'b0;
+    while (u_config.cycle < release_cycle + delay)
+      @(posedge core_clk);
+    #0.2;
+    u_coefficients.hold_last = 1'b0;
+
+    u_config.wait_event(READY, 2000, argument);
+    ready_at = u_config.event_cycle;
+    u_config.wait_event(SWITCH_DONE, 2000, argument);
+    switch_at = u_config.event_cycle;
+    last_at = u_coefficients.last_word_cycle;
+    pause_expected = 1'b1;
+    root_switching = 1'b0;
+    ready_at  -= release_cycle;
+    switch_at -= release_cycle;
+    last_at   -= release_cycle;
+    resume();
+    wait_root(30);
+  endtask
+
+  // Status precedence, events due in one cycle, and a switch right behind RESUME
+  task automatic test_orders();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [19:0] argument;
+    longint      ready_at;
+    longint      switch_at;
+    longint      last_at;
+    longint      ready_latency;
+    longint      switch_latency;
+    longint      word_latency;
+    int          centre;
+    int          together;
+    int unsigned delivered;
+    power_up();
+    read_lanes();
+    traffic(1'b1, 0, 0);
+    wait_root(50);
+
+    $display("bench: status precedence with no update");
+    u_config.payload = '{32'd5, 32'd5};
+    u_config.expect_transact({WRITE, 8'd2, 20'h00000}, MALFORMED, data);
+    u_config.payload = '{32'd0};
+    u_config.expect_transact({READ, 8'd1, 20'h0000B}, MALFORMED, data);
+    u_config.payload = '{32'd0};
+    u_config.expect_transact({WRITE, 8'd1, 20'h00180}, MALFORMED, data);
+    u_config.payload = '{32'd1, 32'd2};
+    u_config.expect_transact({4'h9, 8'd2, 20'hFFFFF}, UNKNOWN, data);
+    u_config.expect_transact({4'h0, 8'd0, 20'h00101}, UNKNOWN, data);
+    u_config.write_register(STATUS, 32'hFFFF_FFFF, BAD_ADDRESS);
+    u_config.write_register(8'h40, 32'hFFFF_FFFF, BAD_ADDRESS);
+    read_expect(STATUS, 32'd0, "STATUS after refused packets");
+
+    $display("bench: status precedence during an update");
+    configure(1024, 0, 32'h0000_1000, 1);
+    arm_capture(1'b0);
+    start_update();
+    wait_root(24);
+    u_precoder.filler = 1'b1;
+    u_precoder.hold   = 1'b0;
+    u_config.expect_transact({4'hA, 8'd0, 20'h00000}, UNKNOWN, data);
+    u_config.expect_transact({START, 8'd0, 20'h00001}, MALFORMED, data);
+    u_config.expect_transact({WRITE, 8'd0, 20'h00001}, MALFORMED, data);
+    for (int i = 0; i < 127; i++)
+      u_config.payload.push_back($urandom());
+    u_config.expect_transact({LOAD, 8'd127, 20'h00000}, MALFORMED, data);
+    u_config.write_register(STATUS, 32'd5, BAD_ADDRESS);
+    u_config.write_register(8'h80, 32'd5, BAD_ADDRESS);
+    u_config.write_register(CAPTURE_LEN, 32'd17, BUSY);
+    u_config.write_register(DELAY, 32'd256, BUSY);
+    u_config.write_register(ITERATIONS, 32'd0, BUSY);
+    u_config.read_register(STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS %h with the update running", status));
+    pulse_reset(1'b0, 1'b1, 10.0);
+    u_config.wait_event(UPDATE_ABORTED, 5000, argument);
+    read_expect(CAPTURE_LEN, 32'd1024, "CAPTURE_LEN after refused writes");
+    read_expect(DELAY, 32'd0, "DELAY after refused writes");
+    read_expect(ITERATIONS, 32'd1, "ITERATIONS after refused writes");
+    settle_traffic();
+
+    $display("bench: status precedence during a switch");
+    u_actuator.stall = 1'b1;
+    wait_root(20);
+    request_switch(1'b0);
+    wait_core(40);
+    u_config.expect_transact({SWITCH, 8'd0, 20'h00003}, MALFORMED, data);
+    u_config.payload = '{32'd0};
+    u_config.expect_transact({RESUME, 8'd1, 20'h00000}, MALFORMED, data);
+    u_config.command(SWITCH, 20'd1, BUSY);
+    u_actuator.stall = 1'b0;
+    complete_switch(1'b0, 1'b1, 20000);
+    settle_traffic();
+
+    // Time each event alone: SWITCH_DONE well ahead of READY, then READY well ahead
+    $display("bench: READY and SWITCH_DONE due in one cycle");
+    event_trial(300, ready_at, switch_at, last_at);
+    switch_latency = switch_at;
+    event_trial(0, ready_at, switch_at, last_at);
+    ready_latency = ready_at - last_at;
+    word_latency  = last_at;
+    $display("bench: SWITCH_DONE %0d cycles after the drain opens, READY %0d after the last word, which is taken %0d after its ready",
+             switch_latency, ready_latency, word_latency);
+
+    // Sweep the last word across the cycle in which SWITCH_DONE falls due. The lower code
+    // must win, so READY moves one cycle later exactly when SWITCH_DONE takes its cycle.
+    centre   = int'(switch_latency - ready_latency - word_latency);
+    together = 0;
+    for (int delay = centre - 5; delay <= centre + 5; delay++) begin
+      event_trial(delay, ready_at, switch_at, last_at);
+      $display("bench: last word at %0d, READY at %0d, SWITCH_DONE at %0d", last_at, ready_at, switch_at);
+      if (ready_at == last_at + ready_latency + 1 && switch_at == last_at + ready_latency)
+        together++;
+      else if (ready_at != last_at + ready_latency)
+        fail($sformatf("READY %0d cycles after the last word, SWITCH_DONE %0d", ready_at - last_at, switch_at - last_at));
+      if (switch_at == ready_at)
+        fail("two events in one cycle");
+    end
+    if (together == 0)
+      fail("no trial made READY and SWITCH_DONE due in one cycle");
+    else
+      $display("bench: SWITCH_DONE went ahead of READY in %0d trials", together);
+
+    $display("bench: SWITCH right behind RESUME");
+    delivered = u_actuator.delivered;
+    request_switch(1'b0);
+    complete_switch(1'b0, 1'b0, 20000);
+    root_switching = 1'b1;
+    fork
+      u_config.command(RESUME, 20'd0, OK);
+    join_none
+    while (u_config.requests == u_config.completed)
+      @(posedge core_clk);
+    inputs_closed  = 1'b0;
+    pause_expected = 1'b0;
+    u_config.command(SWITCH, 20'd0, OK);
+    complete_switch(1'b0, 1'b1, 20000);
+    u_config.read_register(STATUS, status);
+    if (status[2] || status[1])
+      fail($sformatf("STATUS %h after RESUME", status));
+    settle_traffic();
+    if (u_actuator.delivered == delivered)
+      fail("no beat through after the switches");
+    print_figures();
+  endtask
+
+  // FIFO overflow, and an update whose p'q needs the F32 add's deepest normalization
+  task automatic test_capture_faults();
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned sends;
+    int          high_ps;
+    int          low_ps;
+    int          worst;
+    power_up();
+    read_lanes();
+    traffic(1'b1, 0, 0);
+    wait_root(50);
+
+    // Slow core_clk below the sample rate for one capture, since at the stated clocks the
+    // FIFO is drained faster than it fills
+    $display("bench: capture with core_clk slowed to a 3.4 ns period");
+    configure(1024, 0, 32'h0000_1000, 1);
+    sends = u_coefficients.sends;
+    arm_capture(1'b0);
+    start_update();
+    wait_root(24);
+    high_ps = u_clocks.core_high_ps;
+    low_ps  = u_clocks.core_low_ps;
+    u_clocks.core_high_ps = 1700;
+    u_clocks.core_low_ps  = 1700;
+    u_precoder.filler = 1'b1;
+    u_precoder.hold   = 1'b0;
+    u_config.wait_event(UPDATE_ABORTED, 2000, argument);
+    u_clocks.core_high_ps = high_ps;
+    u_clocks.core_low_ps  = low_ps;
+    wait_core(200);
+    u_config.read_register(STATUS, status);
+    if (!status[5] || !status[6] || status[0])
+      fail($sformatf("STATUS %h after a full capture FIFO", status));
+    if (u_coefficients.sends != sends)
+      fail("coefficients sent after a full capture FIFO");
+    no_event(UPDATE_DONE, "after a full capture FIFO");
+    settle_traffic();
+
+    // An all-zero capture gives c = 0, so CG stops at its first p'q and the live vector goes east again
+    $display("bench: update on an all-zero capture");
+    random_vector(vector_a);
+    load_vector(vector_a, OK);
+    configure(16, 0, 32'h0000_1000, 4);
+    for (int i = 0; i < 19; i++)
+      case_reference[i] = '0;
+    for (int i = 0; i < 16; i++)
+      case_observation[i] = '0;
+    sends = u_coefficients.sends;
+    arm_capture(1'b1);
+    start_update();
+    stream_capture(16, 0, 1'b1);
+    finish_update(16, 4, 0, 1'b0, 1'b1, sends);
+    foreach (vector_a[i])
+      if (u_coefficients.live[i] !== vector_a[i])
+        fail($sformatf("entry %0d after an all-zero capture is %h, expected %h", i, u_coefficients.live[i], vector_a[i]));
+    u_config.read_register(STATUS, status);
+    if (!status[7] || status[15:8] != 8'd0)
+      fail($sformatf("STATUS %h after an all-zero capture", status));
+
+    run_case(case_cancellation, 0, 1'b1);
+    settle_traffic();
+    check_latency("at the end", worst);
+    print_figures();
+  endtask
+
   function automatic void finish_run();
     if (finished)
       return;
@@ -1453,7 +1712,9 @@ module dpd_estimator_tb;
       "backpressure",
       "capture_limits",
       "packets",
-      "two_updates":
+      "two_updates",
+      "orders",
+      "capture_faults":
         ;
       default:
         begin
@@ -1539,6 +1800,22 @@ module dpd_estimator_tb;
     #0.001;
     if (test == "two_updates") begin
       test_two_updates();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "orders") begin
+      test_orders();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test == "capture_faults") begin
+      test_capture_faults();
       finish_run();
     end
   end
