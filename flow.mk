@@ -25,9 +25,14 @@ FAST_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_2
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
     $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+# SLVT buffers for the clock trees alone, which need them to keep their insertion within the limits
+CLOCK_VT := SLVT
+CLOCK_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CLOCK_SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_SS_nldm_220122.lib.gz
+CLOCK_FAST_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_FF_nldm_220122.lib.gz
 VT_TAG = $(patsubst %VT,%,$(1))
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
+    $(foreach vt,$(FLOW_VTS) $(CLOCK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 # Flops without a scan twin, cells that crowd the routing, and the scan, falling-edge and larger
@@ -47,7 +52,7 @@ SYNTH_RTL = $(SYNTH_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
 stamp = sha256sum $(2) | sed 's| .*||' > $(1).new; echo '$(3)' >> $(1).new; \
     if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth floorplan place cts route finish gds early always picture
+.PHONY: synth floorplan place cts route eco finish gds early always picture
 
 always:
 
@@ -76,7 +81,7 @@ synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Floorplan
 
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_LEFS="$(LEFS)" \
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_LEFS="$(LEFS)" \
     FLOW_LIBS="$(SLOW_LIBS)" FLOW_DONT_USE="$(DONT_USE)" FLOW_SDC=$(MAIN_SDC) FLOW_PLAN=$(FLOW_DIR)/plan.tcl
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_DIR)/$(DESIGN_TOP).v always
@@ -115,11 +120,13 @@ place: $(FLOW_DIR)/placed.odb
 
 # Clock trees, with setup and hold repaired at both corners, and shift hold
 
-CORNER_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_SHIFT_SDC=constraints/dpd_estimator_shift.sdc
+CORNER_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_SHIFT_SDC=constraints/dpd_estimator_shift.sdc \
+    FLOW_CLOCK_SLOW_LIBS="$(CLOCK_SLOW_LIBS)" FLOW_CLOCK_FAST_LIBS="$(CLOCK_FAST_LIBS)" FLOW_CLOCK_VT=$(call VT_TAG,$(CLOCK_VT)) \
+    FLOW_CLOCK_BUFFERS="$(CLOCK_BUFFERS)"
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/placed.odb always
 	@$(call stamp,$@,$(FLOW_DIR)/placed.def $(wildcard constraints/*) flow/cts.tcl flow/hold_shift.tcl \
-	    flow/libraries.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE))
+	    flow/libraries.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS) $(DONT_USE) $(CLOCK_BUFFERS))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	@echo "cts: running the clock tree stage"
@@ -140,9 +147,25 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.stamp
 
 route: $(FLOW_DIR)/routed.odb
 
+# Repair on the routed design: the main mode, then shift
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/routed.odb always
+	@$(call stamp,$@,$(FLOW_DIR)/routed.odb $(wildcard constraints/*) flow/eco.tcl flow/libraries.tcl \
+	    $(wildcard $(PNR_HOOKS)/*.tcl),$(MAIN_SDC))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	@echo "eco: repairing the routed design in func_a"
+	@$(CORNER_ENV) FLOW_ECO_MODE=func_a FLOW_ECO_SDC=$(MAIN_SDC) FLOW_ECO_FROM=routed FLOW_ECO_TO=eco_functional \
+	    $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco_functional.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_functional.log; exit 1; }
+	@echo "eco: repairing the routed design in shift"
+	@$(CORNER_ENV) FLOW_ECO_MODE=shift FLOW_ECO_SDC=constraints/dpd_estimator_shift.sdc FLOW_ECO_FROM=eco_functional \
+	    FLOW_ECO_TO=eco $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_shift.log; exit 1; }
+
+eco: $(FLOW_DIR)/eco.odb
+
 # Fill, extraction and the final netlist, DEF and parasitics
 
-FINISH_FROM ?= routed
+FINISH_FROM ?= eco
 
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/$(FINISH_FROM).odb always
 	@$(call stamp,$@,$(FLOW_DIR)/$(FINISH_FROM).odb $(wildcard constraints/*) flow/finish.tcl flow/libraries.tcl,$(MAIN_SDC))
@@ -159,7 +182,7 @@ finish: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.odb
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_DIR)/final.def --top $(DESIGN_TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LEFS)) \
-	    $(addprefix --gds ,$(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)) \
+	    $(addprefix --gds ,$(foreach vt,$(FLOW_VTS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)) \
 	    --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@grep "^gds:" $(FLOW_DIR)/gds.log | tail -3
 

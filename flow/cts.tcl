@@ -41,9 +41,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins held off the tree"
 
-# Build the trees from LVT buffers, whose shorter delays keep the insertion within its limits. The
-# skew bound keeps the builder from spending skew on timing.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# Build the trees from the fastest buffers, which keep the insertion within its limits. The skew
+# bound keeps the builder from spending skew on timing.
+set clock_buffers $::env(FLOW_CLOCK_BUFFERS)
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
     -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Hang each memory on the leaf of the register nearest to its clock pin, so that it is clocked

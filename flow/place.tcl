@@ -58,11 +58,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Buffer the ports, then repair slew, load and fanout. The scan enable is under case analysis in
-# the main mode, so its net is named for repair, or it keeps every scan flop as a load.
+# Buffer the ports, then repair slew, load and fanout. The test ports are under case analysis in
+# the main mode, which would leave them without port buffers and scan_en without a buffer tree,
+# so the case analysis is lifted for these two steps and the constraints are read again after.
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+read_sdc $::env(FLOW_SDC)
 
 # Repair setup on the placed netlist
 repair_timing -setup

@@ -16,9 +16,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold on the global routes
+# Repair setup and hold on the global routes. The scan enable's tree is repaired with its case
+# analysis lifted, as at placement.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(FLOW_SDC)
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -297,6 +297,17 @@ def check_scan(check, design, masters):
             nets = following
         return found
 
+    def buffered_nets(net):
+        """A net and the nets behind the buffers that it drives, such as a port buffer"""
+        found = [net]
+        for _ in range(40):
+            following = [net_of.get((instance, "Y")) for instance, pin in readers.get(found[-1], [])
+                         if pin == "A" and design["components"][instance]["master"].startswith("BUF")]
+            if len(following) != 1:
+                break
+            found.append(following[0])
+        return found
+
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
     kept_off = [name for name in scan_flops if name.startswith("u_clk.")]
     check.result("scan exclusions", not kept_off, f"{len(kept_off)} clock and reset flops on chains")
@@ -320,7 +331,7 @@ def check_scan(check, design, masters):
             chain.append(flop)
             net = net_of.get((flop, "QN"))
         gates = [r[0] for r in through_buffers(net, "B") if design["components"][r[0]]["master"].startswith("AND2")]
-        reaches = any(net_of.get((gate, "Y")) == f"scan_out[{index}]" for gate in gates)
+        reaches = any(f"scan_out[{index}]" in buffered_nets(net_of.get((gate, "Y"))) for gate in gates)
         if not reaches:
             problems.append(f"chain {index} does not reach scan_out[{index}] through its gate")
         if chain and fnmatch.fnmatchcase(chain[-1], FIRST_SYNC_STAGE):
