@@ -1,6 +1,6 @@
 # Equivalence of the last netlist to the RTL
 
-EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/placed.v
+EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/final.v
 EQUIVALENCE_STAGES ?= $(SYNTH_DIR)/stages
 EQUIVALENCE_DIR ?= $(FLOW_DIR)/equivalence
 EQUIVALENCE_THREADS ?= 4
@@ -10,7 +10,7 @@ EQUIVALENCE_SCAN_OUTPUTS ?= scan_out
 EQUIVALENCE_FAULT ?= tests/cases/equivalence/inverted_output.sed
 
 EQUIVALENCE_RUN = python3 tools/equivalence.py --design design.json --top $(DESIGN_TOP) \
-    --package $(RTL_PACKAGE)=$(SYNTH_PACKAGE) $(addprefix --lib ,$(SLOW_LIBS)) --stages $(EQUIVALENCE_STAGES) \
+    --package $(RTL_PACKAGE)=$(SYNTH_PACKAGE) $(addprefix --lib ,$(SLOW_LIBS) $(CLOCK_SLOW_LIBS)) --stages $(EQUIVALENCE_STAGES) \
     $(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
     --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 
