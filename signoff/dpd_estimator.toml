@@ -1,11 +1,12 @@
 # Cabimas-DPD estimator, one flat level
-include = "signoff/dpd_estimator.limits.toml"
+include = ["signoff/dpd_estimator.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/dpd_estimator.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/dpd_estimator.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -26,3 +27,39 @@ sdc = ["constraints/dpd_estimator_func_b.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpd_estimator_shift.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_front.overflow_toggle", "u_capture.u_obs_fifo.rd_gray", "u_capture.u_obs_fifo.wr_gray",
+    "u_capture.u_ref_fifo.rd_gray", "u_capture.u_ref_fifo.wr_gray", "u_capture.u_store.start_toggle",
+    "u_clk.sel_current", "u_clk.u_smp_mux.enable_a", "u_clk.u_smp_mux.enable_b", "u_pass.drained",
+    "u_seq.u_switch.hold"]
+reason = "Gray-coded FIFO pointers, toggles, the sample source select and the mux's enables, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "smp_rst_n"]
+reason = "each reset is synchronized into both domains by two flops that it clears asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_ref_fifo.storage", "u_capture.u_obs_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.u_decoder.delay", "u_seq.u_decoder.capture_len"]
+reason = "configuration words that a busy capture refuses to change, taken by the sample domain on the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_front.hist_data"]
+reason = "the three samples before the capture, held from its start and read by the build only after the capture's words have crossed the FIFO"
+
+# Scan, stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
