@@ -71,7 +71,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Serious
      - After a core reset the identity vector is written and sent before a start is
        taken
-     - Four-state reset simulation; bench ``reset_core`` (first update after the reset)
+     - Four-state reset simulation of the RTL and the routed netlist (``make reset-sim``,
+       ``tests/reset_sim/``); bench ``reset_core`` (first update after the reset)
    * - DR-09
      - At 63% the core height leaves no room for keep-outs
      - Serious
@@ -102,7 +103,7 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Only M6 crosses a macro column east to west
      - Minor
      - Sparse M6 straps over the columns
-     - Global-route overflow over the columns in the run records
+     - Global-route overflow over the columns and router violations in runs 005 and 006
    * - DR-15
      - The SDC is in ps
      - Minor
@@ -165,3 +166,12 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        cycles; seven lanes would need a shorter tail
      - Model ``test_cycle_budgets`` states the budget; the bench measures only the
        chosen lane count
+   * - OWN-3
+     - Scan chains cut into strips by x and ordered by y run up and down across a memory
+       column that lies inside a strip: 626 nets crossed the G2 to G5 double column, most
+       at the height of the pass-through, and detailed routing stopped at 1,313 violations
+     - Serious
+     - Each strip is stitched channel by channel, so a chain crosses each column at most
+       once, and the pass-through bands are 32 um tall
+     - Run 006: 242 crossing nets, 4.2% of the die over capacity at global route (from
+       9.1%), no router violation
