@@ -3,21 +3,54 @@
 include flow.mk
 include model.mk
 include sim.mk
+include views.mk
 
 # Remove a stage's result when its recipe or its check fails, so that the next run repeats it
 .DELETE_ON_ERROR:
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci function floorplan-check-test
+.PHONY: ci function route-check floorplan-check-test floorplan-final script-tests signoff
+SIGNOFF_THREADS ?= 4
 
-# Run the RTL checks of the sign-off: lock, design, bench and mutants
+# Run the RTL checks of the sign-off: lock, design, bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+
+# Run the sign-off's layout and timing checks on the routed design: placement, memories, supplies,
+# routing, and timing with its constraints in every mode
+ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack,sdc,constrained
+route-check: $(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(SIGNOFF_THREADS)
 
 # Show the floorplan check failing on a bad layout
 floorplan-check-test:
 	bash tests/test_check_floorplan.sh
+
+# Hold the final layout to the floorplan and scan targets
+floorplan-final: $(FLOW_DIR)/final.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --plan $(FLOW_DIR)/plan.json $(addprefix --lef ,$(LEFS))
+
+# Show each of the project's own checks failing on a bad input
+script-tests:
+	bash tests/test_check_floorplan.sh
+	$(MAKE) scan-shift-test NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) reset-sim-test
+	bash tests/test_clock_tree.sh
+	bash tests/test_vt_share.sh
+	bash tests/test_bumps.sh
+	bash tests/test_views.sh
+
+# Rebuild to GDS, then run the whole sign-off and the project's own checks. Every step runs, and
+# the target fails if any of them failed.
+signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) || status=1; \
+	for target in views scan-shift reset-sim clock-tree vt-share floorplan-final script-tests; do \
+	    echo "signoff: make $$target"; \
+	    $(MAKE) $$target NETLIST=$(FLOW_DIR)/final.v || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Run what every landing must pass, in order
 ci:
@@ -25,12 +58,15 @@ ci:
 	$(MAKE) function
 	@echo "ci: reference model"
 	$(MAKE) model
-	@echo "ci: synthesis and placement at full size"
-	$(MAKE) place
+	@echo "ci: the flow at full size through detailed routing, repair and fill"
+	$(MAKE) finish
 	@echo "ci: early sign-off of the placed design in every mode"
 	$(MAKE) early
-	@echo "ci: floorplan check on a bad input"
+	@echo "ci: floorplan check on the routed design, and on a bad input"
+	$(MAKE) floorplan-final
 	$(MAKE) floorplan-check-test
-	@echo "ci: equivalence of the placed netlist to the RTL"
+	@echo "ci: sign-off's layout and timing checks on the routed design"
+	$(MAKE) route-check
+	@echo "ci: equivalence of the routed netlist to the RTL"
 	$(MAKE) eqcheck
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"

@@ -52,7 +52,7 @@ SYNTH_RTL = $(SYNTH_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
 stamp = sha256sum $(2) | sed 's| .*||' > $(1).new; echo '$(3)' >> $(1).new; \
     if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth floorplan place cts route eco finish gds early always picture
+.PHONY: synth floorplan place cts route eco finish gds early always picture picture-routed
 
 always:
 
@@ -195,15 +195,23 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 early: $(FLOW_DIR)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the routed design
 
 PICTURE_PNG ?= doc/images/placed.png
+ROUTED_PNG ?= doc/images/routed.png
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 picture: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(dir $(PICTURE_PNG))
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+	    $(PICTURE_RUN) > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PICTURE_PNG)"
+
+picture-routed: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $(ROUTED_PNG))
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $(ROUTED_PNG)) \
+	    $(PICTURE_RUN) > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -5 $(FLOW_DIR)/picture_routed.log; exit 1; }
+	@echo "picture: $(ROUTED_PNG)"
 
 # Equivalence of the last netlist to the RTL
 

@@ -3,7 +3,7 @@
 set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 
-# Read the views and the placed design
+# Read the views and the design
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
     read_lef $lef
