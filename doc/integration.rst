@@ -111,3 +111,31 @@ budget of the block is 3% of the supply, modelled with bumps 50 um apart on each
 each as source points along the M9 straps under a 16 um pad. The SRAM views are
 abstract and typical-only, so each 256x128 bank is counted at 3 mW and each 64x64
 file at 1 mW, and every power figure that rests on them is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views/handoff/`` from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dpd_estimator.gds``
+     - The layout, with the memories as empty cells of their LEF names
+   * - ``dpd_estimator.lef``
+     - The abstract, with every port and the VDD and VSS pins
+   * - ``dpd_estimator_MODE_CORNER.lib``
+     - Timing models for ``func_a``, ``func_b`` and ``shift`` at ``slow``, ``typical``
+       and ``fast``, each written in a session of its own
+   * - ``dpd_estimator.v``, ``dpd_estimator.spef``
+     - The routed netlist, with fill and tap cells, and its extracted parasitics
+   * - ``constraints/``
+     - The SDC of each mode and the files that they source
+
+The models are written from the block's SDC without its ``set_driving_cell`` lines,
+because a driving cell would be counted into every arc. The SDC counts its port budgets
+from the mean clock arrival at the registers, through ``at_mean_arrival`` of the sign-off
+command's helper (``/opt/signoff/sdc.tcl``), which must be on the chip's timing host too.
+

@@ -6,3 +6,5 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 002-l3,2026-12-22,960a848,3,placement,132516,36942,-188,-62473,,,,002-first-placement.rst
 003,2026-12-22,af861e8,3,placement,132357,38644,-70.1,-4734,,,,003-placed-timing-fixes.rst
 004,2026-12-22,73ad028,3,placement,130506,38920,8.2,0,,,,004-lane-stage.rst
+005,2026-12-23,6c3efb9,3,detailed route (failed),,,,,,2 (9.1% of die over capacity),1313,005-first-route.rst
+006,2026-12-23,6c3efb9,3,routed and extracted,136769,21367,26.4,0,-30.9,0 (4.2% of die over capacity),0,006-routed.rst
