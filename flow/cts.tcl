@@ -16,6 +16,7 @@ set_wire_rc -clock -layer M5
 # registers would then need hundreds of buffers.
 set block [ord::get_db_block]
 set memory_pins {}
+set memory_leaves [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -67,9 +68,24 @@ foreach entry $memory_pins {
     if {$nearest eq ""} {
         error "cts: no register found beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    set name [[$iterm getInst] getName]
+    if {[dict exists $memory_leaves $name]} {
+        set nearest [lindex [dict get $memory_leaves $name] 0 1]
+    }
     set leaf [[$nearest findITerm CLK] getNet]
     $iterm connect $leaf
+    dict lappend memory_leaves $name [list $iterm $nearest]
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], [format %.1f [expr {$best / 1000.0}]] um from [$nearest getName]"
+}
+
+# Give each memory a buffer of its own on that leaf. A memory's clock pin and its wire on the
+# leaf itself slowed the edges of every register there past the clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
+dict for {name entries} $memory_leaves {
+    set pins [lmap entry $entries {get_pins $name/[[[lindex $entry 0] getMTerm] getName]}]
+    lassign [[lindex $entries 0 1] getLocation] x y
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins -buffer_name memory_clock \
+        -net_name memory_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # Count the port budgets from the built tree, then repair setup and hold on it

@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
 # so the case analysis is lifted for these two steps and the constraints are read again after.
 unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 buffer_ports
+
+# Buffer the tester clock by hand, since port buffering leaves clock inputs alone
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_clk] -buffer_name scan_clk_buffer \
+    -net_name scan_clk_buffered -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]]
 estimate_parasitics -placement
 repair_design
 read_sdc $::env(FLOW_SDC)
@@ -70,6 +74,7 @@ read_sdc $::env(FLOW_SDC)
 # Repair setup on the placed netlist
 repair_timing -setup
 detailed_placement
+
 check_placement -verbose
 report_design_area
 

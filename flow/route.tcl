@@ -16,10 +16,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold on the global routes. The scan enable's tree is repaired with its case
-# analysis lifted, as at placement.
+# Repair setup and hold on the global routes. The test ports' nets are repaired with their case
+# analysis lifted, as at placement: the tree builder moves the scan muxes, which leaves long
+# test_mode wires behind them.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup

@@ -3,10 +3,13 @@ include = ["signoff/dpd_estimator.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/dpd_estimator.v"
-def = "build/flow/final.def"
-gds = "build/flow/dpd_estimator.gds"
+def = "$flow/final.def"
+gds = "$flow/dpd_estimator.gds"
 
 [[macro]]
 name = "fakeram_256x128"
