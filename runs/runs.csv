@@ -8,3 +8,7 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 004,2026-12-22,73ad028,3,placement,130506,38920,8.2,0,,,,004-lane-stage.rst
 005,2026-12-23,6c3efb9,3,detailed route (failed),,,,,,2 (9.1% of die over capacity),1313,005-first-route.rst
 006,2026-12-23,6c3efb9,3,routed and extracted,136769,21367,26.4,0,-30.9,0 (4.2% of die over capacity),0,006-routed.rst
+007,2026-12-23,ac2eea2,3,whole sign-off,137457,21424,-10.9,-27.4,11.2,0 (4.2% of die over capacity),0,007-full-signoff.rst
+008,2026-12-23,ac2eea2 (variant),3,clock tree (stopped),,,,,,,,008-tighter-skew.rst
+009,2026-12-23,2e41675 (variant),3,routed; power and IR,,,,,,0 (4.5% of die over capacity),0,009-power-grid.rst
+010,2026-12-23,2e41675 (variant),3,routed; clock trees,,,,,,0 (4.5% of die over capacity),0,010-free-muxes.rst
