@@ -21,7 +21,7 @@ function:
 # routing, and timing with its constraints in every mode
 ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack,sdc,constrained
 route-check: $(FLOW_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(SIGNOFF_THREADS)
 
 # Show the floorplan check failing on a bad layout
 floorplan-check-test:
@@ -45,7 +45,7 @@ script-tests:
 # the target fails if any of them failed.
 signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) || status=1; \
 	for target in views scan-shift reset-sim clock-tree vt-share floorplan-final script-tests; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) $$target NETLIST=$(FLOW_DIR)/final.v || { echo "signoff: $$target failed"; status=1; }; \

@@ -87,7 +87,9 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - IR analysis from one point a bump is too pessimistic over the Gram columns
      - Serious
      - Each bump is source points along the M9 straps under a 16 um pad
-     - Sign-off ``ir`` at 3%, worst region named in the run record
+     - Sign-off ``ir`` at 3% with the bump points of ``signoff/bumps.toml``: open at
+       3.22% (VDD) and 3.60% (VSS) in run 011, worst at the east edge of the lanes_high
+       channel
    * - DR-12
      - A registered ready stays high for an edge after its reset asserts
      - Minor

@@ -442,8 +442,11 @@ OpenROAD's ``initialize_floorplan`` counts it. Banks stand in columns of two wit
 M1 to M4 are blocked over the banks and M5 and M7 run north-south, so M6 is the only
 layer that crosses a column east to west. The lanes reach the far four Gram banks over
 the inner columns on M6 through registers at the channel edges, and the pass-through
-crosses the columns on M6 with one stage in each channel. Power runs on M8 and M9 with
-sparse M6 straps over the columns. The sample mux sits beside the clock pins at the
+crosses the columns on M6 with one stage in each channel. Power runs on 2 um straps on M8
+and M9, 6 um apart, which carry no signal. Below them M7 and M6 straps stand 10.8 um apart,
+so that the M6 straps take about 7% of the layer's tracks over the columns, and M5 straps
+stand 10.8 um apart too; each register file has M5 and M6 straps of its own under an M7 pair.
+This grid was sized from the drop maps of runs 007 and 009 at about 176 mW. The sample mux sits beside the clock pins at the
 middle of the south edge.
 
 Scan uses 16 chains of equal length, none mixing the core and sample roots, none
