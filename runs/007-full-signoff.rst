@@ -39,3 +39,43 @@ The project's scripts on this layout: the clock trees pass at SS with 327.8 ps o
 on ``core_clk`` (58.2 ps of skew) and 356.0 and 356.6 ps on the sample root in ``func_a`` and
 ``func_b`` (25.3 ps of skew); the SLVT share is 2.4%; the routed netlist is proved equal to
 the RTL in about 90 s. The mutants check was still running when this record was written.
+
+The sign-off's summary of this run:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 56 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    6 of 6 items passed, 88 s
+  PASS  design       14 of 14 items passed, 126 s
+  PASS  placement    4 of 4 items passed, 243 s
+  PASS  crossings    9 of 9 items passed, 275 s
+  PASS  equiv        6 of 6 items passed, 326 s
+  PASS  lvs          7 of 7 items passed, 552 s
+  PASS  rtl          7 of 7 items passed, 2020 s
+  PASS  power        6 of 6 items passed, 2028 s
+  PASS  grid         7 of 7 items passed, 2109 s
+  PASS  coverage     3 of 3 items passed, 2625 s
+  PASS  macros       11 of 11 items passed, 2725 s
+  PASS  parasitics   3 of 3 items passed, 2756 s
+  FAIL  electrical   15 of 19 items passed, 2756 s
+  FAIL  slack        61 of 63 items passed, 2760 s
+  PASS  corners      14 of 14 items passed, 2760 s
+  PASS  bench        18 of 18 items passed, 2929 s
+  FAIL  ir           0 of 2 items passed, 3548 s
+  PASS  routing      6 of 6 items passed, 3879 s
+  PASS  constrained  26 of 26 items passed, 6180 s
+  PASS  exceptions   3 of 3 items passed, 6180 s
+  FAIL  clocks       18 of 21 items passed, 6180 s
+  PASS  sdc          35 of 35 items passed, 6181 s
+  PASS  gatesim      24 of 24 items passed, 7148 s
+  PASS  drc          3 of 3 items passed, 7947 s
+  PASS  mutants      2 of 2 items passed, 8375 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL dpd_estimator (not signed off): 24 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

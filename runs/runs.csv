@@ -12,3 +12,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 008,2026-12-23,ac2eea2 (variant),3,clock tree (stopped),,,,,,,,008-tighter-skew.rst
 009,2026-12-23,2e41675 (variant),3,routed; power and IR,,,,,,0 (4.5% of die over capacity),0,009-power-grid.rst
 010,2026-12-23,2e41675 (variant),3,routed; clock trees,,,,,,0 (4.5% of die over capacity),0,010-free-muxes.rst
+011,2026-12-23,2e41675,3,routed; layout and timing sign-off,138291,21352,25.4,0,10.0,0 (4.5% of die over capacity),0,011-dense-grid.rst
