@@ -128,3 +128,9 @@ max = 190
 [[goal]]
 figure = "bench_max_passthrough_cycles"
 max = 6
+
+# outline at RTL freeze: 63% starting utilization of 18,494 um2 of cells after scan and
+# 19,195 um2 of macros, 1.5 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 62100
