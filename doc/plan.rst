@@ -406,6 +406,20 @@ constant 1 on a kit clock-gate enable stops the clock in the timer. In ``shift``
 functional modes ``scan_in`` is held at 0 and each ``scan_out`` is gated by
 ``scan_en``.
 
+Each memory is clocked ahead of the registers that launch into it. A memory asks 50 ps
+of hold on every input, and a launching register's clock-to-output at FF is about 35 ps,
+so a memory clocked with its registers needs hold buffers on every input. The memories'
+clock pins are therefore left out of the tree while it is built. Each memory then gets a
+clock buffer of its own, placed beside its nearest register and tapped on the tree net
+above that register at which the memory's clock arrives at least 50 ps (at SS) before the
+earliest of its launching registers. At FF the lead must cover the 50 ps of hold, 8 ps of
+hold uncertainty and 10 ps of margin, less the 35 ps of clock-to-output and about 5 ps of
+shared tree, which leaves 28 ps. The tree's delays at SS are about 1.7 times those at FF,
+which gives the 50 ps (``MEMORY_LEAD`` in ``flow.mk``). The memories' input paths lose the
+same time from their setup slack, which was at least 226 ps at SS before the lead, and
+their output paths gain it. The skew target of 60 ps in each domain applies to the
+registers alone. ``make clock-tree`` reports each memory's lead at every corner.
+
 Every crossing is a two-flop synchronizer, a Gray-coded FIFO pointer or a held word
 qualified by a synchronized flag, bounded by ``set_max_delay`` of at most one core
 period with ``set_false_path -hold``.
@@ -445,8 +459,11 @@ the inner columns on M6 through registers at the channel edges, and the pass-thr
 crosses the columns on M6 with one stage in each channel. Power runs on 2 um straps on M8
 and M9, 6 um apart, which carry no signal. Below them M7 and M6 straps stand 10.8 um apart,
 so that the M6 straps take about 7% of the layer's tracks over the columns, and M5 straps
-stand 10.8 um apart too; each register file has M5 and M6 straps of its own under an M7 pair.
-This grid was sized from the drop maps of runs 007 and 009 at about 176 mW. The sample mux sits beside the clock pins at the
+stand 10.8 um apart too. The rows stop at the banks' keep-outs, which also cut the M5
+straps there, so each row end beside a memory gets an M5 pair of its own 0.5 um inside the
+row unless a core pair stands within 3 um. Each register file has M5 and M6 straps of its
+own under an M7 pair. This grid was sized from the drop maps of runs 007, 009 and 011 at
+about 176 mW. The sample mux sits beside the clock pins at the
 middle of the south edge.
 
 Scan uses 16 chains of equal length, none mixing the core and sample roots, none

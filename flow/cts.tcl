@@ -48,8 +48,50 @@ set clock_buffers $::env(FLOW_CLOCK_BUFFERS)
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
     -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# Hang each memory on the leaf of the register nearest to its clock pin, so that it is clocked
-# with the registers that feed it
+# Clock each memory ahead of the registers that launch into it, so that its 50 ps of hold needs no
+# buffers on its inputs. Hung on register leaves, 58 ps behind them, the memories took 8,232 hold
+# buffers in run 011. The lead is counted at SS from the earliest launching register.
+set memory_lead $::env(FLOW_MEMORY_LEAD)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest arrival of the clock at a pin, in ps, over the corners
+proc clock_arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq ""} {
+        error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    return $time
+}
+
+# The tree nets above a register's clock pin, each with the arrival at its driver, from the leaf up
+proc tree_ancestors {inst} {
+    set ancestors {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set buffer [$driver getInst]
+        lappend ancestors [list $net [clock_arrival [sta::db_to_sta_pin $driver]]]
+        if {![string match clkbuf* [$buffer getName]]} {
+            break
+        }
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $ancestors
+}
+
+# Group the held pins by memory, each with the register nearest to its first clock pin
+set memory_leaves [dict create]
 foreach entry $memory_pins {
     lassign $entry iterm sinks
     set box [$iterm getBBox]
@@ -72,30 +114,102 @@ foreach entry $memory_pins {
     if {[dict exists $memory_leaves $name]} {
         set nearest [lindex [dict get $memory_leaves $name] 0 1]
     }
-    set leaf [[$nearest findITerm CLK] getNet]
-    $iterm connect $leaf
     dict lappend memory_leaves $name [list $iterm $nearest]
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], [format %.1f [expr {$best / 1000.0}]] um from [$nearest getName]"
 }
 
-# Give each memory a buffer of its own on that leaf. A memory's clock pin and its wire on the
-# leaf itself slowed the edges of every register there past the clock slew limit.
+# Find each memory's launching registers and the tree net to tap: the lowest net above the nearest
+# register whose arrival, with the memory's own buffer, lies the lead ahead of the earliest of them
 set dbu [$block getDbUnitsPerMicron]
+set buffer_estimate 25.0
+set memory_taps [dict create]
 dict for {name entries} $memory_leaves {
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set earliest ""
+    set launching 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        incr launching
+        set time [clock_arrival [sta::db_to_sta_pin $clock_pin]]
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+        }
+    }
+    if {$earliest eq ""} {
+        error "cts: no launching register found for $name"
+    }
+    set target [expr {$earliest - $memory_lead}]
+    set ancestors [tree_ancestors [lindex $entries 0 1]]
+    set level 0
+    while {$level < [llength $ancestors] - 1 && [lindex $ancestors $level 1] + $buffer_estimate > $target} {
+        incr level
+    }
+    dict set memory_taps $name [list $ancestors $level $target $earliest $launching]
+}
+
+# Hang each memory's clock pins on its tap through a buffer of its own, placed beside the nearest
+# register
+set memory_buffers [dict create]
+dict for {name entries} $memory_leaves {
+    lassign [dict get $memory_taps $name] ancestors level
+    set tap [lindex $ancestors $level 0]
+    foreach entry $entries {
+        [lindex $entry 0] connect $tap
+    }
     set pins [lmap entry $entries {get_pins $name/[[[lindex $entry 0] getMTerm] getName]}]
     lassign [[lindex $entries 0 1] getLocation] x y
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins -buffer_name memory_clock \
-        -net_name memory_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins -buffer_name memory_clock \
+        -net_name memory_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    dict set memory_buffers $name $buffer
 }
 
-# Count the port budgets from the built tree, then repair setup and hold on it
-set ::clock_tree_built 1
+# Measure each memory's lead and move a tap that falls short one level up, at most five times
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name entries} $memory_leaves {
+        lassign [dict get $memory_taps $name] ancestors level target earliest launching
+        set arrival [clock_arrival [get_pins $name/[[[lindex $entries 0 0] getMTerm] getName]]]
+        if {$round == 5 || $arrival <= $target || $level >= [llength $ancestors] - 1} {
+            continue
+        }
+        incr level
+        set input [[dict get $memory_buffers $name] findITerm A]
+        $input disconnect
+        $input connect [lindex $ancestors $level 0]
+        dict set memory_taps $name [list $ancestors $level $target $earliest $launching]
+        incr moved
+    }
+    if {!$moved} {
+        break
+    }
+}
+dict for {name entries} $memory_leaves {
+    lassign [dict get $memory_taps $name] ancestors level target earliest launching
+    set arrival [clock_arrival [get_pins $name/[[[lindex $entries 0 0] getMTerm] getName]]]
+    puts [format "cts: %s clocked at %.1f ps, %.1f ps ahead of the earliest of its %d launching registers (%.1f ps), tap %d levels above the leaf of %s" \
+        $name $arrival [expr {$earliest - $arrival}] $launching $earliest $level [[lindex $entries 0 1] getName]]
+}
+
+# Count the port budgets from the built tree, then repair setup and hold on it. The kit's hold
+# buffers (HB1xp67 to HB4xp67), barred elsewhere, serve the hold repair alone.
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement
 check_placement -verbose
 

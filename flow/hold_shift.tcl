@@ -19,7 +19,9 @@ unset_case_analysis [get_ports scan_en]
 # Repair hold on the chains' shift paths
 estimate_parasitics -placement
 report_worst_slack -min
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement
 check_placement -verbose
 

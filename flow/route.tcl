@@ -18,13 +18,17 @@ report_worst_slack -min
 
 # Repair setup and hold on the global routes. The test ports' nets are repaired with their case
 # analysis lifted, as at placement: the tree builder moves the scan muxes, which leaves long
-# test_mode wires behind them.
+# test_mode wires behind them. Hold repair here mends only the ends that miss its margin, since
+# padding the ones that meet it narrowly took 4,119 buffers for 28 failing ends, and the repair
+# on the routed design pads them on extracted wires.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -hold_missed_only
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
