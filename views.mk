@@ -39,9 +39,13 @@ $(VIEWS_DIR)/clock_tree/%.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/clock_tree.tc
 	    || { tail -20 $(@:.txt=.log); exit 1; }
 	@grep "^clock tree:" $(@:.txt=.log)
 
+# Least memory clock lead at SS that the check accepts, in ps
+MEMORY_LEAD_MIN ?= 25
+
 clock-tree: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_tree/$(mode)_$(corner).txt))
 	python3 scripts/check_clock_tree.py --reports $(VIEWS_DIR)/clock_tree --corners $(VIEWS_CORNERS) \
-	    --modes $(VIEWS_MODES) --source "$(notdir $(FINAL_NETLIST)), $(notdir $(FINAL_SPEF))" --out $(VIEWS_DIR)/clock_tree.txt
+	    --modes $(VIEWS_MODES) --source "$(notdir $(FINAL_NETLIST)), $(notdir $(FINAL_SPEF))" --out $(VIEWS_DIR)/clock_tree.txt \
+	    --memory-lead $(MEMORY_LEAD_MIN)
 
 # SLVT share of the final netlist
 

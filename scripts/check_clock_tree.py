@@ -9,6 +9,7 @@ INSERTION_LIMIT_PS = {"core_clk": 380.0, "smp_clk": 450.0}
 INSERTION_CORNER = "slow"
 SKEW_LIMIT_PS = 60.0
 SAMPLE_MODE_LIMIT_PS = 20.0
+LEAD_CORNER = "slow"
 DOMAIN_NAMES = {"core_clk": "core_clk", "smp_clk": "sample root (smp_clk)"}
 
 
@@ -42,8 +43,23 @@ def read_report(path, corner, mode):
                 "earliest_pin": fields[8],
                 "mean": float(fields[10]),
             }
-        elif fields[0] == "memory" and len(fields) == 4:
-            memories.append((fields[1], fields[2], float(fields[3])))
+        elif (fields[0] == "memory" and len(fields) == 13
+              and [fields[index] for index in (4, 6, 9, 11)] == ["launching", "earliest", "mean", "lead"]):
+            memory = {
+                "clock": fields[1],
+                "pin": fields[2],
+                "time": float(fields[3]),
+                "launching": int(fields[5]),
+                "earliest": float(fields[7]),
+                "earliest_pin": fields[8],
+                "mean": float(fields[10]),
+                "lead": float(fields[12]),
+            }
+            if memory["launching"] < 1:
+                fail(f"{path}:{number}: no launching register for {memory['pin']}")
+            if abs(memory["earliest"] - memory["time"] - memory["lead"]) > 0.011:
+                fail(f"{path}:{number}: lead of {memory['pin']} is not its earliest launch minus its arrival")
+            memories.append(memory)
         elif fields[0] == "end" and len(fields) == 1:
             ended = True
         else:
@@ -67,6 +83,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--source", default="", help="the layout files measured, for the title")
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--memory-lead", required=True, type=float,
+                        help="least lead in ps of each memory over its launching registers at the slow corner")
     args = parser.parse_args()
 
     # read every corner and mode
@@ -127,8 +145,10 @@ def main():
     pins = {}
     for corner in args.corners:
         registers, memories = results[corner, mode]
-        for clock, pin, time in memories:
-            pins.setdefault((pin, clock), {})[corner] = (time, time - registers[clock]["mean"])
+        for memory in memories:
+            clock = memory["clock"]
+            pins.setdefault((memory["pin"], clock), {})[corner] = (memory["time"],
+                                                                    memory["time"] - registers[clock]["mean"])
     for (pin, clock), corners in pins.items():
         if set(corners) != set(args.corners):
             fail(f"{pin} is missing at some corner")
@@ -137,11 +157,40 @@ def main():
         lines.append(row.format(pin, clock, *values))
     lines.append("")
 
+    # set each memory clock pin against the registers that launch into it
+    lines.append(f"Memory clock lead in {mode}")
+    lines.append("The lead is the earliest arrival at the registers that launch into a memory's inputs minus")
+    lines.append("the arrival at the memory's own clock pin.")
+    row = "{:<38} {:>9} " + " ".join(["{:>8} {:>8} {:>7}"] * len(args.corners))
+    lines.append(row.format("Pin", "Launching",
+                            *[item for corner in args.corners for item in (corner, "earliest", "lead")]))
+    leads = {}
+    for corner in args.corners:
+        for memory in results[corner, mode][1]:
+            leads.setdefault(memory["pin"], {})[corner] = memory
+    for pin, corners in leads.items():
+        if set(corners) != set(args.corners):
+            fail(f"{pin} has no lead at some corner")
+        values = [item for corner in args.corners for item in
+                  (f"{corners[corner]['time']:.1f}", f"{corners[corner]['earliest']:.1f}",
+                   f"{corners[corner]['lead']:+.1f}")]
+        lines.append(row.format(pin, corners[args.corners[0]]["launching"], *values))
+    lines.append("")
+    for (corner, report_mode), (_, memories) in results.items():
+        for memory in memories:
+            if corner == LEAD_CORNER and memory["lead"] < args.memory_lead:
+                misses.append(f"{corner} {report_mode} {memory['pin']} lead {memory['lead']:.1f} ps under"
+                              f" {args.memory_lead:.0f} ps against {memory['earliest_pin']}")
+            elif memory["lead"] <= 0.0:
+                misses.append(f"{corner} {report_mode} {memory['pin']} lead {memory['lead']:.1f} ps, not above 0 ps,"
+                              f" against {memory['earliest_pin']}")
+
     # judge the targets
     lines.append(f"Targets: insertion at {INSERTION_CORNER} at most "
                  + ", ".join(f"{limit:.0f} ps on {clock}" for clock, limit in INSERTION_LIMIT_PS.items())
                  + f"; skew at most {SKEW_LIMIT_PS:.0f} ps and the sample root's modes within"
-                 f" {SAMPLE_MODE_LIMIT_PS:.0f} ps at every corner")
+                 f" {SAMPLE_MODE_LIMIT_PS:.0f} ps at every corner; memory lead at least"
+                 f" {args.memory_lead:.0f} ps at {LEAD_CORNER} and above 0 ps at every corner")
     for miss in misses:
         lines.append(f"MISS {miss}")
     verdict = f"FAIL, {len(misses)} targets missed" if misses else "PASS"
