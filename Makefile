@@ -12,6 +12,8 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci function route-check floorplan-check-test floorplan-final script-tests signoff
 SIGNOFF_THREADS ?= 4
+# --record renews runs/signoff.csv from the whole run
+SIGNOFF_RECORD ?=
 
 # Run the RTL checks of the sign-off: lock, design, bench, coverage and mutants
 function:
@@ -45,7 +47,7 @@ script-tests:
 # the target fails if any of them failed.
 signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for target in views scan-shift reset-sim clock-tree vt-share floorplan-final script-tests; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) $$target NETLIST=$(FLOW_DIR)/final.v || { echo "signoff: $$target failed"; status=1; }; \
