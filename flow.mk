@@ -55,7 +55,7 @@ SYNTH_RTL = $(SYNTH_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
 stamp = sha256sum $(2) | sed 's| .*||' > $(1).new; echo '$(3)' >> $(1).new; \
     if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth floorplan place cts route eco finish gds early always picture picture-routed
+.PHONY: synth floorplan place cts route clock-eco eco finish gds early always picture picture-routed
 
 always:
 
@@ -150,15 +150,32 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.stamp
 
 route: $(FLOW_DIR)/routed.odb
 
+# Clock ECO on the routed design: clock gates of a domain over its skew limit tapped higher
+
+CLOCK_SKEW_LIMIT ?= 60
+CLOCK_SKEW_AIM ?= 50
+
+$(FLOW_DIR)/clock_eco.stamp: $(FLOW_DIR)/routed.odb always
+	@$(call stamp,$@,$(FLOW_DIR)/routed.odb $(wildcard constraints/*) flow/clock_eco.tcl,$(MAIN_SDC) \
+	    $(SLOW_LIBS) $(CLOCK_SLOW_LIBS) $(CLOCK_SKEW_LIMIT) $(CLOCK_SKEW_AIM))
+
+$(FLOW_DIR)/routed_clock.odb: $(FLOW_DIR)/clock_eco.stamp
+	@echo "clock eco: checking the routed clock trees"
+	@$(CORNER_ENV) FLOW_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) FLOW_CLOCK_SKEW_AIM=$(CLOCK_SKEW_AIM) \
+	    $(PNR_RUN) flow/clock_eco.tcl > $(FLOW_DIR)/clock_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/clock_eco.log; exit 1; }
+	@grep "^clock eco:" $(FLOW_DIR)/clock_eco.log
+
+clock-eco: $(FLOW_DIR)/routed_clock.odb
+
 # Repair on the routed design: the main mode, then shift
 
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/routed.odb always
-	@$(call stamp,$@,$(FLOW_DIR)/routed.odb $(wildcard constraints/*) flow/eco.tcl flow/libraries.tcl \
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/routed_clock.odb always
+	@$(call stamp,$@,$(FLOW_DIR)/routed_clock.odb $(wildcard constraints/*) flow/eco.tcl flow/libraries.tcl \
 	    $(wildcard $(PNR_HOOKS)/*.tcl),$(MAIN_SDC))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	@echo "eco: repairing the routed design in func_a"
-	@$(CORNER_ENV) FLOW_ECO_MODE=func_a FLOW_ECO_SDC=$(MAIN_SDC) FLOW_ECO_FROM=routed FLOW_ECO_TO=eco_functional \
+	@$(CORNER_ENV) FLOW_ECO_MODE=func_a FLOW_ECO_SDC=$(MAIN_SDC) FLOW_ECO_FROM=routed_clock FLOW_ECO_TO=eco_functional \
 	    $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco_functional.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_functional.log; exit 1; }
 	@echo "eco: repairing the routed design in shift"
 	@$(CORNER_ENV) FLOW_ECO_MODE=shift FLOW_ECO_SDC=constraints/dpd_estimator_shift.sdc FLOW_ECO_FROM=eco_functional \
