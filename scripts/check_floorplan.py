@@ -270,6 +270,11 @@ def check_scan(check, design, masters):
             source = driver[net][0]
             if source in SCAN_ROOTS:
                 return SCAN_ROOTS[source]
+            # the tree builder may copy a root mux, naming the copy after it
+            copied = re.sub(r"^clone_\d+_", "", source)
+            for name, kind in SCAN_ROOTS.items():
+                if copied != source and copied == name.replace(".", "_"):
+                    return kind
             master = design["components"][source]["master"]
             if master.startswith("ICG"):
                 net = net_of.get((source, "CLK"))
