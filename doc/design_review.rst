@@ -87,9 +87,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - IR analysis from one point a bump is too pessimistic over the Gram columns
      - Serious
      - Each bump is source points along the M9 straps under a 16 um pad
-     - Sign-off ``ir`` at 3% with the bump points of ``signoff/bumps.toml``: open at
-       3.22% (VDD) and 3.60% (VSS) in run 011, worst at the east edge of the lanes_high
-       channel
+     - Sign-off ``ir`` at 3% with the bump points of ``signoff/bumps.toml``: 1.74% (VDD)
+       and 2.13% (VSS) in runs 012 and 013, after the row-end pairs of OWN-4
    * - DR-12
      - A registered ready stays high for an edge after its reset asserts
      - Minor
@@ -177,3 +176,28 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        once, and the pass-through bands are 32 um tall
      - Run 006: 242 crossing nets, 4.2% of the die over capacity at global route (from
        9.1%), no router violation
+   * - OWN-4
+     - The memories' keep-outs cut the core M5 straps, so the cells at a row end beside a
+       memory reach M5 over up to 10.4 um of rail: 22.5 mV (VDD) and 25.2 mV (VSS) at the
+       east edge of the lanes_high channel in run 011
+     - Serious
+     - An M5 pair 0.5 um inside each row end beside a memory, unless a core pair stands
+       within 3 um
+     - Sign-off ``ir``, runs 012 and 013 (``runs/012-edge-straps-memory-lead.rst``)
+   * - OWN-5
+     - A memory hung on a register leaf behind its own buffer is clocked 58 ps after its
+       launching registers, so each of its inputs needs about 50 ps of hold delay: 8,232
+       hold buffers in run 011
+     - Serious
+     - Each memory is clocked at least 50 ps (SS) ahead of the earliest register that
+       launches into it, from a tree net above its nearest register
+     - ``make clock-tree`` (memory lead at every corner, and its test on a netlist with a
+       bank moved back onto a leaf); sign-off ``slack`` (hold at FF)
+   * - OWN-6
+     - The tree builder hangs clock gates on leaves like registers. Three gates on a leaf
+       whose net crossed the C2/C3 column put the sample root's skew at 66.3 ps at SS in
+       run 014, against 60 ps
+     - Serious
+     - A clock ECO on the routed design moves the late gates of a domain over its limit
+       one level up the tree
+     - ``make clock-tree``, runs 014 and 015

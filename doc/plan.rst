@@ -420,6 +420,12 @@ same time from their setup slack, which was at least 226 ps at SS before the lea
 their output paths gain it. The skew target of 60 ps in each domain applies to the
 registers alone. ``make clock-tree`` reports each memory's lead at every corner.
 
+The tree builder hangs a clock gate on a leaf as it would a register, so a gated register
+carries the gate and its buffers on top of a full leaf's insertion. After routing, in a
+domain whose skew is over 60 ps at SS, each gate of a register more than 50 ps after the
+domain's earliest one is moved onto the net that feeds its leaf buffer
+(``flow/clock_eco.tcl``), and the routed repair follows.
+
 Every crossing is a two-flop synchronizer, a Gray-coded FIFO pointer or a held word
 qualified by a synchronized flag, bounded by ``set_max_delay`` of at most one core
 period with ``set_false_path -hold``.
