@@ -13,3 +13,8 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 009,2026-12-23,2e41675 (variant),3,routed; power and IR,,,,,,0 (4.5% of die over capacity),0,009-power-grid.rst
 010,2026-12-23,2e41675 (variant),3,routed; clock trees,,,,,,0 (4.5% of die over capacity),0,010-free-muxes.rst
 011,2026-12-23,2e41675,3,routed; layout and timing sign-off,138291,21352,25.4,0,10.0,0 (4.5% of die over capacity),0,011-dense-grid.rst
+012,2026-12-23,c207794 (variant),3,routed; layout and timing sign-off (part),133230,20766,26.8,0,9.4,0 (5.0% of die over capacity),0,012-edge-straps-memory-lead.rst
+013,2026-12-23,c207794,3,routed; layout and timing sign-off (part),131143,20669,29.1,0,8.6,0 (5.0% of die over capacity),0,013-hold-repair-margins.rst
+014-m12,2026-12-23,35a9c88 (variant),3,routed; slack sign-off,128502,20473,29.1,0,9.7,0 (5.0% of die over capacity),0,013-hold-repair-margins.rst
+014,2026-12-23,2da895e,3,whole sign-off (SIGNOFF PASS; clock-tree script missed sample-root skew),128982,20509,29.1,0,11.2,0 (5.0% of die over capacity),0,014-whole-signoff.rst
+015,2026-12-23,9dc0641,3,whole sign-off (SIGNOFF PASS; project checks pass),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,015-clock-eco.rst

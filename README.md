@@ -9,65 +9,71 @@ ASAP7 block at 1.175 GHz with 17 SRAM macros.
 
 <img src="doc/images/routed.png" width="480" alt="Routed dpd_estimator: Gram and capture bank columns facing logic channels, register files in the east region">
 
-The picture shows the routed layout of run 011 (`runs/011-dense-grid.rst`); the placed
+The picture shows the routed layout of run 015 (`runs/015-clock-eco.rst`); the placed
 layout of run 004 is in `doc/images/placed.png`.
 
 ## Status
 
-The design is routed to GDS and **not signed off**. The one whole sign-off run (run 007,
-commit `ac2eea2`) passed 24 checks, among them the bench, coverage, mutants, gate-level
-simulation, equivalence, crossings, DRC and LVS, and failed ir, slack, clocks and
-electrical. Run 011 (commit `2e41675`) carries the fixes for those four: the sign-off's layout and
-timing checks on it pass but for the static IR drop, which stands in `signoff/pending`
-with its figures.
+The design is routed to GDS and **signed off on run 015** (commit `9dc0641`, with the
+floorplan check's fix `1877f8a`): the whole sign-off run gave `SIGNOFF PASS` (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every
+project check passed on the same layout: the clock-tree targets, the SLVT share, the scan
+shift, the four-state reset simulation, the floorplan check, equivalence of the routed
+netlist, the hand-off views and each script's test on its bad inputs
+(`runs/015-clock-eco.rst`). These ran as the whole sign-off (`signoff run ... --record`,
+105 minutes at `-j 4`) and the second half of `make signoff` run target by target, on a
+layout built stage by stage. A build from a clean checkout (`make finish`) gave the same
+final DEF. One `make signoff` invocation from a clean checkout has not been run on this
+layout; run 014, one change earlier, passed its whole sign-off under `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit `73ad028`, the last commit that changed `rtl/`.
 At the floorplan the standard cells after scan take 18,494 um² and the 17 macros
 19,195 um²; 63% starting utilization gives a core of 299.5 x 199.8 um (59,848 um²) and a
-die of 303.9 x 204.1 um (62,023 um²). Routed, the cells (fill, taps and decaps aside) take
-21,352 um² (run 011). Later RTL changes need a reason from a report, a review or a
-failing test.
+die of 303.9 x 204.1 um (62,023 um², within the specification's 62,100). Routed, the cells
+(fill, taps and decaps aside) take 20,509 um² (run 015). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | run 007, `ac2eea2` |
-| Starting utilization | 63% | 63.0% | run 011, `2e41675` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 138,291 | run 011, `2e41675` |
-| Setup slack at SS, `func_a` and `func_b` | met | +25.4 ps | run 011, `2e41675` |
-| Setup slack at SS, `shift` | met | +209.3 ps | run 011, `2e41675` |
-| Hold slack, every mode (worst at FF) | met | +10.0 ps | run 011, `2e41675` |
-| Slew, load, fanout, port buffers | within limits | 19 of 19 items | run 011, `2e41675` |
-| Router violations | none | 0 (global route: 4.5% of the die over capacity, no overflow) | run 011, `2e41675` |
-| Insertion at SS, `core_clk` | at most 380 ps | 344.6 ps | run 011, `2e41675` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 383.0 / 377.3 ps (5.7 ps apart) | run 011, `2e41675` |
-| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.4 / 29.5 ps | run 011, `2e41675` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 49.8 ps (clocks check: 21 of 21) | run 011, `2e41675` |
-| SLVT share | at most 35% | 2.0% | run 011, `2e41675` |
-| Static IR drop, VDD / VSS | at most 3% | **3.22% / 3.60%, open** | run 011, `2e41675` |
-| Power on the bench workload | none | 175.0 mW | run 011, `2e41675` |
-| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | run 011, `2e41675` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | run 011, `2e41675` |
-| Equivalence, routed netlist to RTL | proved | proved | run 011, `2e41675` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 007, `ac2eea2` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 007, `ac2eea2` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 007, `ac2eea2` |
-| Testbench runs | all pass | 12 of 12 | run 007, `ac2eea2` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | run 007, `ac2eea2` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | run 007, `ac2eea2` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | run 007, `ac2eea2` |
-| DRC, LVS | clean | pass, pass (DRC on 131 of 651 windows) | run 007, `ac2eea2` |
+| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | run 015, `9dc0641` |
+| Starting utilization | 63% | 63.0% | run 015, `9dc0641` |
+| Die area | at most 62,100 um² | 62,023 um² | run 015, `9dc0641` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | run 015, `9dc0641` |
+| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | run 015, `9dc0641` |
+| Setup slack at SS, `shift` | met | +194.0 ps | run 015, `9dc0641` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | run 015, `9dc0641` |
+| Slew, load, fanout, port buffers | within limits | 19 of 19 items | run 015, `9dc0641` |
+| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | run 015, `9dc0641` |
+| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | run 015, `9dc0641` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | run 015, `9dc0641` |
+| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | run 015, `9dc0641` |
+| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | run 015, `9dc0641` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | run 015, `9dc0641` |
+| SLVT share | at most 35% | 2.1% | run 015, `9dc0641` |
+| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | run 015, `9dc0641` |
+| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | run 015, `9dc0641` |
+| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | run 015, `9dc0641` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | run 015, `9dc0641` |
+| Equivalence, routed netlist to RTL | proved | proved (42 s) | run 015, `9dc0641` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 015, `9dc0641` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 015, `9dc0641` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 015, `9dc0641` |
+| Testbench runs | all pass | 18 of 18 bench items | run 015, `9dc0641` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | run 015, `9dc0641` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | run 015, `9dc0641` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | run 015, `9dc0641` |
+| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | run 015, `9dc0641` |
 
-Open work, in order: the static IR drop at the east edge of the lanes_high channel (3.22% and
-3.60% against 3%, in `signoff/pending`); a whole sign-off run of run 011's layout, since
-the function, gate-level, equivalence, crossings, DRC and LVS checks of the sign-off ran
-only on run 007's layout (the same RTL); then the hand-off views of the signed-off layout.
-The margins are thin on `core_clk`'s skew (53.4 of 60 ps) and on hold (10 ps). Four
-mutants over all modules and four in control logic survive, each without an effect at the
-ports (`runs/007-full-signoff.rst`). The figures of `runs/signoff.csv` are run 007's, so a
-whole run of a later layout must be recorded again (`signoff run --record`). Own
-simulations of netlists use cell models built from the Liberty functions, because the
-kit's Verilog models of the flip-flops act as latches under Verilator.
+Open work and weak points: one `make signoff` from a clean checkout on this layout. The
+margins are thin on `core_clk`'s skew (53.5 of 60 ps), which the clock ECO leaves alone
+because tapping its gates higher loaded the upper nets (run 015), and on hold (11.3 ps,
+scan links behind clock gates). Four mutants over all modules and four in control logic
+survive, each without an effect at the ports (`runs/007-full-signoff.rst`). DRC ran on 131
+of the die's 651 windows, as the sign-off command draws them. Power and IR drop rest on the
+SRAMs' typical-only views and are estimates. Own simulations of netlists use cell models
+built from the Liberty functions, because the kit's Verilog models of the flip-flops act as
+latches under Verilator.
 
 ## Documents
 
@@ -77,7 +83,7 @@ kit's Verilog models of the flip-flops act as latches under Verilator.
 - `doc/integration.rst`: clocks, port budgets, resets, power and the hand-off views.
 - `doc/design_review.rst`: the review table.
 - `runs/`: the table of runs (`runs.csv`), a record of each run that decided something,
-  and `signoff.csv`, the figures of the last whole sign-off run (run 007).
+  and `signoff.csv`, the figures of the last whole sign-off run (run 015).
 
 ## Building and testing
 
@@ -93,11 +99,12 @@ The test command, which `.ci/run` runs after installing its packages:
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the
 reference model's tests (`make model`), the flow at full size through synthesis,
-placement, clock trees, routing, the routed repair and fill (`make finish`), the early
+placement, clock trees, routing, the clock ECO, the routed repair and fill (`make finish`), the early
 sign-off of the placed design in every mode (`make early`), the floorplan check on the
 routed design and on a bad input, the sign-off's layout and timing checks on the routed
 design (`make route-check`: placement, memories, supplies, routing, parasitics, slack,
-SDC and constraints, which fail on anything that `signoff/pending` does not list), and
+SDC and constraints, which fail on anything that a `signoff/pending` file does not list;
+there is none now), and
 equivalence of the routed netlist to the RTL (`make eqcheck`).
 
 `make signoff` rebuilds to GDS and runs the whole sign-off, then the project's own
@@ -105,7 +112,9 @@ checks: the hand-off views (`make views`), the scan shift simulation through all
 chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
 clock-tree targets (`make clock-tree`), the SLVT share (`make vt-share`), the floorplan
 check on the final layout, and each of these scripts' test on a bad input
-(`make script-tests`). A whole run takes over two hours at `-j 3` and about 20 GB.
+(`make script-tests`). The whole sign-off takes about 100 minutes at `-j 4`, and the
+project's checks about 45 more. `make signoff SIGNOFF_RECORD=--record` also renews
+`runs/signoff.csv`, which the sign-off's record check compares later runs against.
 
 Other targets: `make gds`, `make views`, `make bumps` (the IR feed points in
 `signoff/bumps.toml`, from the final DEF), `make picture` and `make picture-routed`,
