@@ -14,13 +14,13 @@ EQUIVALENCE_RUN = python3 tools/equivalence.py --design design.json --top $(DESI
     $(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
     --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 
-.PHONY: eqcheck eqcheck-fault
+.PHONY: equivalence equivalence-fault
 
-eqcheck: $(SYNTH_PACKAGE)
+equivalence: $(SYNTH_PACKAGE)
 	@$(EQUIVALENCE_RUN) --netlist $(EQUIVALENCE_NETLIST) --work $(EQUIVALENCE_DIR)
 
 # Change one gate of a copy of the netlist and expect the check to find it
-eqcheck-fault: $(SYNTH_PACKAGE)
+equivalence-fault: $(SYNTH_PACKAGE)
 	@mkdir -p $(EQUIVALENCE_DIR)_fault_netlist
 	sed -E -f $(EQUIVALENCE_FAULT) $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)_fault_netlist/placed.v
 	@test "$$(diff $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)_fault_netlist/placed.v | grep -c '^>')" = 1 \
