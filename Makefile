@@ -70,5 +70,5 @@ ci:
 	@echo "ci: sign-off's layout and timing checks on the routed design"
 	$(MAKE) route-check
 	@echo "ci: equivalence of the routed netlist to the RTL"
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	@echo "ci: 8 passed, 0 failed"

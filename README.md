@@ -105,7 +105,7 @@ routed design and on a bad input, the sign-off's layout and timing checks on the
 design (`make route-check`: placement, memories, supplies, routing, parasitics, slack,
 SDC and constraints, which fail on anything that a `signoff/pending` file does not list;
 there is none now), and
-equivalence of the routed netlist to the RTL (`make eqcheck`).
+equivalence of the routed netlist to the RTL (`make equivalence`).
 
 `make signoff` rebuilds to GDS and runs the whole sign-off, then the project's own
 checks: the hand-off views (`make views`), the scan shift simulation through all 16
