@@ -12,16 +12,11 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Drop the supply wires from this copy, so that cells and macros show
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-    }
-}
-
-# Draw the whole die
+# Draw the cells and macros with every metal layer and net hidden, so that the banks, the channels
+# and the placed logic show rather than the power grid
 set die [ord::get_die_area]
-save_image -area $die -width 1200 $::env(PICTURE_PNG)
+save_image -area $die -width 1200 \
+    -display_option {Layers/* false} -display_option {Nets/* false} \
+    -display_option {Instances/* true} -display_option {Instances/Physical/* false} -display_option {Blockages/* false} -display_option {Tracks/* false} \
+    $::env(PICTURE_PNG)
 exit
