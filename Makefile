@@ -12,8 +12,9 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci function route-check floorplan-check-test floorplan-final script-tests signoff
 SIGNOFF_THREADS ?= 4
-# --record renews runs/signoff.csv from the whole run
+# --record renews runs/signoff.csv from the whole run, and --release applies the release bars
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 # Run the RTL checks of the sign-off: lock, design, bench, coverage and mutants
 function:
@@ -43,12 +44,17 @@ script-tests:
 	bash tests/test_bumps.sh
 	bash tests/test_views.sh
 
-# Rebuild to GDS, then run the whole sign-off and the project's own checks. Every step runs, and
-# the target fails if any of them failed.
+# Rebuild to GDS and the hand-off views, then run the whole sign-off and the project's own checks.
+# The views come first, because the sign-off compares the committed views with them. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS ?= scan-shift reset-sim clock-tree vt-share floorplan-final script-tests
 signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
-	for target in views scan-shift reset-sim clock-tree vt-share floorplan-final script-tests; do \
+	echo "signoff: make views"; \
+	$(MAKE) -j 3 views || { echo "signoff: views failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) \
+	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	for target in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) $$target NETLIST=$(FLOW_DIR)/final.v || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
