@@ -66,3 +66,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# Faults of the design's own hazards
+[[fault]]
+patch = "tests/cases/faults/drained_east_stage.patch"
+fails = "bench:run/test=switch"
+
+[[fault]]
+patch = "tests/cases/faults/read_pointer_reset.patch"
+fails = "bench:run/test=reset_smp"
+
+[[fault]]
+patch = "tests/cases/faults/delay_sign.patch"
+fails = "bench:run/test=capture_limits"

@@ -941,8 +941,11 @@ module dpd_estimator_tb;
       @(negedge precoder_clk);
       u_precoder.beats.push_back({32'hD7A1_0000 + delay, $urandom(), $urandom(), $urandom()});
       beat_time = $realtime + 0.5085;
+      // Hold the beat at the east pins for longer than the rest of the sequence takes
       u_actuator.stall = 1'b1;
-      wait_root(3);
+      wait_root(40);
+      if (u_config.count_events(SWITCH_DONE) != 0 && u_actuator.expected_data.size() != 0)
+        fail("SWITCH_DONE with a beat still waiting for m_ref_tready");
       u_actuator.stall = 1'b0;
       while (!switch_requested)
         @(posedge core_clk);
@@ -1040,6 +1043,9 @@ module dpd_estimator_tb;
     int unsigned delivered;
     logic [19:0] argument;
     logic [31:0] status;
+    int          count;
+    int          completed;
+    int          aborted;
     power_up();
     read_lanes();
     traffic(1'b1, 0, 20);
@@ -1089,6 +1095,62 @@ module dpd_estimator_tb;
     wait_core(50);
     pulse_reset(1'b0, 1'b1, 10.0);
     finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+
+    // Send START in each core cycle around the end of a sample reset. Each trial first leaves half
+    // a capture of random beats in flight, then captures zeros, which must give c = 0, no iteration
+    // and the live vector sent again. A START taken while the reset is in effect may be aborted.
+    $display("bench: START around the end of a sample reset");
+    random_vector(vector_a);
+    load_vector(vector_a, OK);
+    configure(16, 0, 32'h0000_1000, 4);
+    for (int i = 0; i < 19; i++)
+      case_reference[i] = '0;
+    for (int i = 0; i < 16; i++)
+      case_observation[i] = '0;
+    completed = 0;
+    aborted   = 0;
+    for (int offset = -6; offset <= 4; offset++) begin
+      arm_capture(1'b0);
+      start_update();
+      wait_root(24);
+      repeat (12)
+        u_precoder.beats.push_back({$urandom(), $urandom(), $urandom(), $urandom()});
+      u_precoder.hold = 1'b0;
+      wait_precoder_idle();
+      wait_core(40);
+      sends = u_coefficients.sends;
+      fork
+        pulse_reset(1'b0, 1'b1, 10.0);
+      join_none
+      #(10.013 + 0.851 * offset);
+      start_update();
+      u_config.wait_event(UPDATE_ABORTED, 200, argument);
+      stream_capture(16, 0, 1'b1);
+
+      // wait for the event that ends the update
+      count = 0;
+      while (u_config.count_events(UPDATE_DONE) == 0 && u_config.count_events(UPDATE_ABORTED) == 0 && count < 40000) begin
+        @(posedge core_clk);
+        count++;
+      end
+      if (u_config.count_events(UPDATE_ABORTED) != 0) begin
+        u_config.wait_event(UPDATE_ABORTED, 10, argument);
+        aborted++;
+        if (u_coefficients.sends != sends)
+          fail("coefficients sent after an aborted capture");
+        $display("bench: START %0d core cycles from the end of the sample reset, capture aborted", offset);
+      end else begin
+        finish_update(16, 4, 0, 1'b0, 1'b1, sends);
+        completed++;
+        foreach (vector_a[i])
+          if (u_coefficients.live[i] !== vector_a[i])
+            fail($sformatf("entry %0d after a zero capture behind a sample reset is %h", i, u_coefficients.live[i]));
+        $display("bench: START %0d core cycles from the end of the sample reset, zero capture sent the live vector", offset);
+      end
+    end
+    $display("bench: %0d zero captures completed and %0d aborted around the end of a sample reset", completed, aborted);
+    if (completed == 0)
+      fail("no START near the end of a sample reset led to a capture");
 
     // Clean capture afterwards
     run_case(case_short_32, 0, 1'b1);
