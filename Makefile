@@ -43,6 +43,7 @@ script-tests:
 	bash tests/test_vt_share.sh
 	bash tests/test_bumps.sh
 	bash tests/test_views.sh
+	bash tests/test_handoff_sdc.sh
 
 # Rebuild to GDS and the hand-off views, then run the whole sign-off and the project's own checks.
 # The views come first, because the sign-off compares the committed views with them. Every step

@@ -25,7 +25,7 @@ CORNER_LIBS_fast = $(FAST_LIBS) $(CLOCK_FAST_LIBS)
 stem_corner = $(lastword $(subst _, ,$(1)))
 stem_mode = $(patsubst %_$(call stem_corner,$(1)),%,$(1))
 
-.PHONY: clock-tree vt-share bumps views
+.PHONY: clock-tree vt-share bumps views handoff-sdc-check port-budgets
 
 # Clock trees: one session for each mode and corner, then the table and the targets
 
@@ -62,7 +62,7 @@ bumps: $(FINAL_DEF)
 MODEL_SDC_DIR = $(VIEWS_DIR)/model_sdc
 MODEL_SDC_EDIT ?=
 HANDOFF_LIBS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
-HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(wildcard constraints/*))
+HANDOFF_SDCS = $(foreach mode,$(MODEL_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
 # Copy the constraints without their driving cells, which a model would count into every arc
 $(MODEL_SDC_DIR)/%: constraints/% $(MODEL_SDC_EDIT)
@@ -97,11 +97,63 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(FINAL_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/constraints/%: constraints/%
+# Write each mode's constraints with the port budgets resolved on the routed layout, so that the
+# chip's timing needs no file but this one. Both corners are loaded, so that each budget's reference
+# register is the one nearest the mean clock arrival at SS and at FF.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_NETLIST) $(FINAL_SPEF) flow/handoff_sdc.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D) $(VIEWS_DIR)/logs
+	@echo "views: hand-off constraints of $*"
+	@VIEWS_MODE=$* VIEWS_SDC=constraints/$(DESIGN_TOP)_$*.sdc VIEWS_OUT=$@ \
+	    VIEWS_SLOW_LIBS="$(CORNER_LIBS_slow)" VIEWS_FAST_LIBS="$(CORNER_LIBS_fast)" \
+	    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_SPEF=$(FINAL_SPEF) VIEWS_TOP=$(DESIGN_TOP) \
+	    sta -no_splash -threads $(VIEWS_THREADS) -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/handoff_$*.log; exit 1; }
+	@grep "^handoff:" $(VIEWS_DIR)/logs/handoff_$*.log
+
+# Port slack in one mode, at one corner or at both in one session
+port_slack = VIEWS_MODE=$(1) VIEWS_CORNERS="$(2)" VIEWS_SDC=$(3) VIEWS_REPORT=$(4) \
+    VIEWS_LIBS_slow="$(CORNER_LIBS_slow)" VIEWS_LIBS_typical="$(CORNER_LIBS_typical)" VIEWS_LIBS_fast="$(CORNER_LIBS_fast)" \
+    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_SPEF=$(FINAL_SPEF) VIEWS_TOP=$(DESIGN_TOP) \
+    sta -no_splash -threads $(VIEWS_THREADS) -exit flow/port_slack.tcl > $(4:.txt=.log) 2>&1 \
+    || { tail -20 $(4:.txt=.log); exit 1; }
+
+# Read the project's SDC and the hand-off SDC each in a session with both corners, so that both
+# choose the same reference registers and every port's slack must come out equal
+SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc_check
+SDC_CHECK_REPORTS = $(foreach mode,$(MODEL_MODES),$(SDC_CHECK_DIR)/$(mode)_project.txt $(SDC_CHECK_DIR)/$(mode)_handoff.txt)
+
+$(SDC_CHECK_DIR)/%_project.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/port_slack.tcl $(wildcard constraints/*)
 	@mkdir -p $(@D)
-	cp $< $@
+	@echo "views: port slack of $* with the project's SDC"
+	@$(call port_slack,$*,slow fast,constraints/$(DESIGN_TOP)_$*.sdc,$@)
+
+$(SDC_CHECK_DIR)/%_handoff.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/port_slack.tcl $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc
+	@mkdir -p $(@D)
+	@echo "views: port slack of $* with the hand-off SDC"
+	@$(call port_slack,$*,slow fast,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.sdc,$@)
+
+# Hold each hand-off SDC to plain SDC, and to the project's port slack in every mode
+$(SDC_CHECK_DIR)/summary.txt: scripts/check_handoff_sdc.py $(HANDOFF_SDCS) $(SDC_CHECK_REPORTS)
+	python3 scripts/check_handoff_sdc.py $(addprefix --sdc ,$(HANDOFF_SDCS)) \
+	    $(foreach mode,$(MODEL_MODES),--compare $(SDC_CHECK_DIR)/$(mode)_project.txt $(SDC_CHECK_DIR)/$(mode)_handoff.txt) \
+	    --out $@
+
+handoff-sdc-check: $(SDC_CHECK_DIR)/summary.txt
+
+# Port slack at SS and at FF, one corner a session, for the port-budget tables of the integration notes
+PORT_BUDGET_DIR = $(VIEWS_DIR)/port_budgets
+PORT_BUDGET_CORNERS ?= slow fast
+PORT_BUDGET_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/$(mode)_$(corner).txt))
+
+$(PORT_BUDGET_DIR)/%.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/port_slack.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@echo "views: port slack of $(call stem_mode,$*) at $(call stem_corner,$*)"
+	@$(call port_slack,$(call stem_mode,$*),$(call stem_corner,$*),constraints/$(DESIGN_TOP)_$(call stem_mode,$*).sdc,$@)
+
+port-budgets: scripts/check_handoff_sdc.py $(PORT_BUDGET_REPORTS)
+	python3 scripts/check_handoff_sdc.py --table $(PORT_BUDGET_REPORTS) --out $(VIEWS_DIR)/port_budgets.txt
 
 views: $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) \
-        $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDC)
+        $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDCS) $(SDC_CHECK_DIR)/summary.txt
 	@for file in $^; do test -s $$file || { echo "views: $$file is empty"; exit 1; }; done
-	@echo "views: $(words $^) files in $(HANDOFF_DIR)"
+	@echo "views: $(words $(filter $(HANDOFF_DIR)/%,$^)) files in $(HANDOFF_DIR), hand-off SDCs checked"

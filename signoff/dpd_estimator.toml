@@ -79,3 +79,12 @@ fails = "bench:run/test=reset_smp"
 [[fault]]
 patch = "tests/cases/faults/delay_sign.patch"
 fails = "bench:run/test=capture_limits"
+
+# Committed abstract views, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/dpd_estimator.lef"
+built = "build/views/handoff/dpd_estimator.lef"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_*.lib"
+built = "build/views/handoff/dpd_estimator_*.lib"
