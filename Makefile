@@ -45,20 +45,24 @@ script-tests:
 	bash tests/test_views.sh
 	bash tests/test_handoff_sdc.sh
 
-# Rebuild to GDS and the hand-off views, then run the whole sign-off and the project's own checks.
-# The views come first, because the sign-off compares the committed views with them. Every step
-# runs, and the target fails if any of them failed.
+# Rebuild to GDS and the hand-off views, then run the whole sign-off and, beside it, the project's
+# own checks. The views come first, because the sign-off compares the committed views with them.
+# Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS ?= scan-shift reset-sim clock-tree vt-share floorplan-final script-tests
 signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	@status=0; \
 	echo "signoff: make views"; \
 	$(MAKE) -j 3 views || { echo "signoff: views failed"; status=1; }; \
+	echo "signoff: whole sign-off run, log in $(SIGNOFF_OUT)/full.log"; \
+	mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) \
-	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_OUT)/full.log 2>&1 & run=$$!; \
 	for target in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) $$target NETLIST=$(FLOW_DIR)/final.v || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	wait $$run || { echo "signoff: the whole sign-off did not pass"; status=1; }; \
+	cat $(SIGNOFF_OUT)/full.log; \
 	exit $$status
 
 # Run what every landing must pass, in order

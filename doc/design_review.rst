@@ -25,15 +25,20 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - The switch is a sequence: finish the capture, drop the input readies, drain,
        switch, pause until ``RESUME``
      - Bench ``switch``: scoreboard on every word, latency before and after, narrowest
-       root phase at the ports, an update against the model after the switch
+       root phase at the ports, an update against the model after the switch; the
+       switch-over record (``runs/017-switch-over.rst``)
    * - DR-02
      - ``smp_rst_n`` alone mid-capture makes the Gray write pointer jump, so the core
        sees a false fill and writes stale words
      - Serious
      - Each reset is synchronized into both domains; both FIFO pointers are held at 0
        and the input readies low while either is in effect
-     - Bench ``reset_smp`` (mid-capture and at each cycle of a FIFO transfer, then a
-       clean capture and update against the model)
+     - Bench ``reset_smp`` (mid-capture and at each cycle of a FIFO transfer, START in
+       each core cycle around the end of a sample reset, then a clean capture and update
+       against the model); sign-off ``faults``, fault ``read_pointer_reset``. A core reset
+       that leaves the sample-side write pointer running shows at no port, because the
+       capture front is idle during a core reset, and no run covers it. Multi-bit jumps of
+       a Gray pointer through its synchronizer are not exercised in zero-delay simulation
    * - DR-03
      - A core reset alone returns the sample clock to ``smp_a_clk`` while the
        neighbours stay in mode B
@@ -120,7 +125,9 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        holds ``y(n+d)``
      - Serious
      - ``e(n) = sum_b x_b(n) - g*y(n+d)``; both captures are read at index ``n``
-     - Model ``test_delay_sign`` and ``test_convergence`` at ``d`` = 20
+     - Model ``test_delay_sign`` and ``test_convergence`` at ``d`` = 20; sign-off
+       ``faults``, fault ``delay_sign`` (caught by bench ``capture_limits``; a delay of 0
+       cannot show it)
    * - R2-2
      - Readies rise after the block's switch while a neighbour may still run on the
        other clock, so beats are taken twice or lost
@@ -138,7 +145,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Serious
      - Drained means every stage and skid register empty and ``m_ref_tvalid`` low
      - Bench ``switch``: single beats at every offset before the readies fall, with
-       output stalls
+       output stalls, and a beat held at the east pins past the whole sequence; sign-off
+       ``faults``, fault ``drained_east_stage``
    * - R2-5
      - Readies fall asynchronously to running neighbours when one domain is reset
      - Serious
