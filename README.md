@@ -7,24 +7,28 @@ for a correction by conjugate gradient started from the live coefficients, and s
 the result to the actuator, while the reference passes through to it. It is one flat
 ASAP7 block at 1.175 GHz with 17 SRAM macros.
 
-<img src="doc/images/routed.png" width="480" alt="Routed dpd_estimator: Gram and capture bank columns facing logic channels, register files in the east region">
+<img src="doc/images/routed.png" width="600" alt="Routed dpd_estimator with metal hidden: SRAM bank columns, logic channels between them, register files at the east edge">
 
-The picture shows the routed layout of run 015 (`runs/015-clock-eco.rst`); the placed
-layout of run 004 is in `doc/images/placed.png`.
+The picture shows the routed layout of run 015 with every metal layer hidden
+(`make picture-routed`): the capture and Gram bank columns (black, named), the logic
+channels between them, the four register files at the east edge and, in grey across the
+middle, the regions of the pass-through stages.
 
 ## Status
 
-The design is routed to GDS and **signed off on run 015** (commit `9dc0641`, with the
-floorplan check's fix `1877f8a`): the whole sign-off run gave `SIGNOFF PASS` (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every
-project check passed on the same layout: the clock-tree targets, the SLVT share, the scan
-shift, the four-state reset simulation, the floorplan check, equivalence of the routed
-netlist, the hand-off views and each script's test on its bad inputs
-(`runs/015-clock-eco.rst`). These ran as the whole sign-off (`signoff run ... --record`,
-105 minutes at `-j 4`) and the second half of `make signoff` run target by target, on a
-layout built stage by stage. A build from a clean checkout (`make finish`) gave the same
-final DEF. One `make signoff` invocation from a clean checkout has not been run on this
-layout; run 014, one change earlier, passed its whole sign-off under `make signoff`.
+The design is routed to GDS and **signed off**. One `make signoff` from a clean checkout
+of commit `bcaad4f`, with an empty `build/`, gave `SIGNOFF PASS` (27 checks passed; lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable) and passed every
+project check: the hand-off views, the scan shift through all 16 chains, the four-state
+reset simulation, the clock-tree targets, the SLVT share, the floorplan check and each
+script's test on its bad inputs (run 016, `runs/016-clean-signoff.rst`, 2 h 17 min). Its
+final DEF and figures equal run 015's, whose whole run on the same layout also passed the
+lock check (`runs/015-clock-eco.rst`).
+
+Since then the sign-off also checks three faults of the design's own hazards and the
+committed abstract views (`views/`), and `make views` writes a stand-alone SDC for each
+mode. Release 1.0 is cut from a `make signoff` run with the release bars on the commit
+that holds these.
 
 **RTL freeze.** The RTL is frozen at commit `73ad028`, the last commit that changed `rtl/`.
 At the floorplan the standard cells after scan take 18,494 um² and the 17 macros
@@ -36,54 +40,59 @@ from a report, a review or a failing test.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | run 015, `9dc0641` |
-| Starting utilization | 63% | 63.0% | run 015, `9dc0641` |
-| Die area | at most 62,100 um² | 62,023 um² | run 015, `9dc0641` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | run 015, `9dc0641` |
-| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | run 015, `9dc0641` |
-| Setup slack at SS, `shift` | met | +194.0 ps | run 015, `9dc0641` |
-| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | run 015, `9dc0641` |
-| Slew, load, fanout, port buffers | within limits | 19 of 19 items | run 015, `9dc0641` |
-| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | run 015, `9dc0641` |
-| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | run 015, `9dc0641` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | run 015, `9dc0641` |
-| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | run 015, `9dc0641` |
-| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | run 015, `9dc0641` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | run 015, `9dc0641` |
-| SLVT share | at most 35% | 2.1% | run 015, `9dc0641` |
-| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | run 015, `9dc0641` |
-| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | run 015, `9dc0641` |
-| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | run 015, `9dc0641` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | run 015, `9dc0641` |
+| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Starting utilization | 63% | 63.0% | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Die area | at most 62,100 um² | 62,023 um² | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Setup slack at SS, `shift` | met | +194.0 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Slew, load, fanout, port buffers | within limits | 19 of 19 items | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| SLVT share | at most 35% | 2.1% | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015 and 016, `9dc0641` / `bcaad4f` |
 | Equivalence, routed netlist to RTL | proved | proved (42 s) | run 015, `9dc0641` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 015, `9dc0641` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 015, `9dc0641` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 015, `9dc0641` |
-| Testbench runs | all pass | 18 of 18 bench items | run 015, `9dc0641` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | run 015, `9dc0641` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | run 015, `9dc0641` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | run 015, `9dc0641` |
-| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | run 015, `9dc0641` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Testbench runs | all pass | 18 of 18 bench items | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | runs 015 and 016, `9dc0641` / `bcaad4f` |
 
-Open work and weak points: one `make signoff` from a clean checkout on this layout. The
-margins are thin on `core_clk`'s skew (53.5 of 60 ps), which the clock ECO leaves alone
+Weak points: the margins are thin on `core_clk`'s skew (53.5 of 60 ps), which the clock ECO leaves alone
 because tapping its gates higher loaded the upper nets (run 015), and on hold (11.3 ps,
 scan links behind clock gates). Four mutants over all modules and four in control logic
 survive, each without an effect at the ports (`runs/007-full-signoff.rst`). DRC ran on 131
 of the die's 651 windows, as the sign-off command draws them. Power and IR drop rest on the
 SRAMs' typical-only views and are estimates. Own simulations of netlists use cell models
 built from the Liberty functions, because the kit's Verilog models of the flip-flops act as
-latches under Verilator.
+latches under Verilator. Two hazards have no run that shows them: a core reset that leaves
+the sample-side FIFO write pointer running (nothing is written during a core reset), and a
+Gray pointer jumping several bits through its synchronizer, which zero-delay simulation
+never does (`doc/design_review.rst`, DR-02).
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the arithmetic, memories, cycle budgets,
   clocks, floorplan and the corrected size.
 - `doc/interface.rst`: ports, packets, registers, resets and the clock switch.
-- `doc/integration.rst`: clocks, port budgets, resets, power and the hand-off views.
+- `doc/integration.rst`: clocks, port budgets and their reference points, resets, power
+  and the hand-off views.
+- `views/`: the block's LEF and its Liberty models for each mode at SS, TT and FF,
+  generated by `make views` from the routed layout.
 - `doc/design_review.rst`: the review table.
 - `runs/`: the table of runs (`runs.csv`), a record of each run that decided something,
-  and `signoff.csv`, the figures of the last whole sign-off run (run 015).
+  and `signoff.csv`, the figures of the last recorded whole sign-off run (run 016).
 
 ## Building and testing
 
@@ -107,18 +116,26 @@ SDC and constraints, which fail on anything that a `signoff/pending` file does n
 there is none now), and
 equivalence of the routed netlist to the RTL (`make equivalence`).
 
-`make signoff` rebuilds to GDS and runs the whole sign-off, then the project's own
-checks: the hand-off views (`make views`), the scan shift simulation through all 16
-chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
+On a clean clone `make ci` took 58 minutes (3,491 s, commit `bcaad4f`); the flow to fill
+and the RTL checks take most of it.
+
+`make signoff` rebuilds to GDS, builds the hand-off views (`make views`: GDS, LEF, Liberty
+for each mode at SS, TT and FF, the routed netlist, SPEF, and a stand-alone SDC for each
+mode that is checked against the project's SDC port by port), and then runs the whole
+sign-off. Beside it run the project's own checks: the scan shift simulation through all
+16 chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
 clock-tree targets (`make clock-tree`), the SLVT share (`make vt-share`), the floorplan
 check on the final layout, and each of these scripts' test on a bad input
-(`make script-tests`). The whole sign-off takes about 100 minutes at `-j 4`, and the
-project's checks about 45 more. `make signoff SIGNOFF_RECORD=--record` also renews
-`runs/signoff.csv`, which the sign-off's record check compares later runs against.
+(`make script-tests`). The whole sign-off takes about 105 minutes at `-j 4`, and
+`make signoff` about 2 h 20 min from a clean checkout. `SIGNOFF_RECORD=--record` renews
+`runs/signoff.csv`, which the sign-off's record check compares later runs against, and
+`SIGNOFF_RELEASE=--release` applies the release bars. The sign-off's faults check plants
+each patch of `tests/cases/faults/` in a copy of the project and expects the bench run
+named in `signoff/dpd_estimator.toml` to fail.
 
 Other targets: `make gds`, `make views`, `make bumps` (the IR feed points in
 `signoff/bumps.toml`, from the final DEF), `make picture` and `make picture-routed`,
-`make synth LANES=N SYNTH_DIR=build/synth/lanes_N` for another lane count, `make cases`
+`make port-budgets` (the port slack tables of the integration notes), `make synth LANES=N SYNTH_DIR=build/synth/lanes_N` for another lane count, `make cases`
 to regenerate the bench vectors in `tests/cases/update/` from the model.
 
 `build/` holds every result and is never committed; it may be a link to a folder
