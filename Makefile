@@ -4,6 +4,7 @@ include flow.mk
 include model.mk
 include sim.mk
 include views.mk
+include switch_over.mk
 
 # Remove a stage's result when its recipe or its check fails, so that the next run repeats it
 .DELETE_ON_ERROR:
@@ -44,6 +45,7 @@ script-tests:
 	bash tests/test_bumps.sh
 	bash tests/test_views.sh
 	bash tests/test_handoff_sdc.sh
+	sh tests/test_switch_over.sh
 
 # Rebuild to GDS and the hand-off views, then run the whole sign-off and, beside it, the project's
 # own checks. The views come first, because the sign-off compares the committed views with them.
