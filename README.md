@@ -135,7 +135,9 @@ named in `signoff/dpd_estimator.toml` to fail.
 
 Other targets: `make gds`, `make views`, `make bumps` (the IR feed points in
 `signoff/bumps.toml`, from the final DEF), `make picture` and `make picture-routed`,
-`make port-budgets` (the port slack tables of the integration notes), `make synth LANES=N SYNTH_DIR=build/synth/lanes_N` for another lane count, `make cases`
+`make port-budgets` (the port slack tables of the integration notes), `make switch-over`
+(the switch-over simulation on the RTL and the routed netlist, with the mux gates' clock-gating
+checks, `runs/017-switch-over.rst`), `make synth LANES=N SYNTH_DIR=build/synth/lanes_N` for another lane count, `make cases`
 to regenerate the bench vectors in `tests/cases/update/` from the model.
 
 `build/` holds every result and is never committed; it may be a link to a folder
