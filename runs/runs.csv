@@ -20,3 +20,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 015,2026-12-23,9dc0641,3,whole sign-off (SIGNOFF PASS; project checks pass),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,015-clock-eco.rst
 016,2026-12-23,bcaad4f,3,make signoff from a clean checkout (SIGNOFF PASS; project checks pass),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,016-clean-signoff.rst
 017,2026-12-23,ddf7296 (RTL) / 9dc0641 (netlist),3,switch-over simulation (pass on RTL and routed netlist; gating checks met),,,,,,,,017-switch-over.rst
+018,2026-12-23,a1c264c,3,release 1.0: make signoff with --release from a clean checkout (SIGNOFF PASS; project checks pass),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,018-release.rst

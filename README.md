@@ -16,19 +16,18 @@ middle, the regions of the pass-through stages.
 
 ## Status
 
-The design is routed to GDS and **signed off**. One `make signoff` from a clean checkout
-of commit `bcaad4f`, with an empty `build/`, gave `SIGNOFF PASS` (27 checks passed; lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable) and passed every
-project check: the hand-off views, the scan shift through all 16 chains, the four-state
-reset simulation, the clock-tree targets, the SLVT share, the floorplan check and each
-script's test on its bad inputs (run 016, `runs/016-clean-signoff.rst`, 2 h 17 min). Its
-final DEF and figures equal run 015's, whose whole run on the same layout also passed the
-lock check (`runs/015-clock-eco.rst`).
-
-Since then the sign-off also checks three faults of the design's own hazards and the
-committed abstract views (`views/`), and `make views` writes a stand-alone SDC for each
-mode. Release 1.0 is cut from a `make signoff` run with the release bars on the commit
-that holds these.
+**Release 1.0** is commit `a1c264c` (tag `v1.0`), and the block is **signed off**. One
+`make signoff SIGNOFF_RELEASE=--release` from a clean checkout of that commit, with an
+empty `build/`, gave `SIGNOFF PASS` under the release bars (31 checks passed, among them
+lock, the rebuilt views, the three design faults and the record; frozen, antenna and levels
+not applicable) and passed every project check: the hand-off views and their stand-alone
+SDCs, the scan shift through all 16 chains, the four-state reset simulation, the clock-tree
+targets, the SLVT share, the floorplan check and each script's test on its bad inputs
+(run 018, `runs/018-release.rst`, 2 h 24 min). Its final DEF and figures equal those of
+run 016, a plain `make signoff` from a clean checkout of `bcaad4f`
+(`runs/016-clean-signoff.rst`), and of run 015 (`runs/015-clock-eco.rst`), which the table
+below gives. The switch-over simulation, A to B to A under traffic, passes on the RTL and
+on the routed netlist (run 017, `runs/017-switch-over.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `73ad028`, the last commit that changed `rtl/`.
 At the floorplan the standard cells after scan take 18,494 um² and the 17 macros
@@ -40,34 +39,34 @@ from a report, a review or a failing test.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Starting utilization | 63% | 63.0% | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Die area | at most 62,100 um² | 62,023 um² | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Setup slack at SS, `shift` | met | +194.0 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Slew, load, fanout, port buffers | within limits | 19 of 19 items | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| SLVT share | at most 35% | 2.1% | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Starting utilization | 63% | 63.0% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Die area | at most 62,100 um² | 62,023 um² | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Setup slack at SS, `shift` | met | +194.0 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Slew, load, fanout, port buffers | within limits | 19 of 19 items | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| SLVT share | at most 35% | 2.1% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
 | Equivalence, routed netlist to RTL | proved | proved (42 s) | run 015, `9dc0641` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Testbench runs | all pass | 18 of 18 bench items | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015 and 016, `9dc0641` / `bcaad4f` |
-| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | runs 015 and 016, `9dc0641` / `bcaad4f` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Testbench runs | all pass | 18 of 18 bench items | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
 
 Weak points: the margins are thin on `core_clk`'s skew (53.5 of 60 ps), which the clock ECO leaves alone
 because tapping its gates higher loaded the upper nets (run 015), and on hold (11.3 ps,
