@@ -18,14 +18,24 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
 # Run the RTL checks of the sign-off: lock, design, bench, coverage and mutants
+FUNCTION_THREADS ?= $(FLOW_THREADS)
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FUNCTION_THREADS)
 
 # Run the sign-off's layout and timing checks on the routed design: placement, memories, supplies,
-# routing, and timing with its constraints in every mode
-ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack,sdc,constrained
-route-check: $(FLOW_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(SIGNOFF_THREADS)
+# routing, and timing in every mode in one run, and the constraints in every mode in another, whose
+# audit then starts without waiting for the timing sessions
+ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack
+ROUTE_SDC_CHECKS ?= sdc,constrained
+ROUTE_THREADS ?= $(SIGNOFF_THREADS)
+.PHONY: route-check-layout route-check-constraints
+route-check: route-check-layout route-check-constraints
+
+route-check-layout: $(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(ROUTE_THREADS)
+
+route-check-constraints: $(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_SDC_CHECKS) --out $(SIGNOFF_OUT)/route_sdc -j 3
 
 # Show the floorplan check failing on a bad layout
 floorplan-check-test:
@@ -67,21 +77,25 @@ signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	cat $(SIGNOFF_OUT)/full.log; \
 	exit $$status
 
-# Run what every landing must pass, in order
+# Run what every landing must pass. The RTL checks and the reference model run beside the flow, the
+# early sign-off starts once the design is placed, and the routed design's checks run side by side.
+# -k lets every check finish, and -O prints each check's output in one piece when it ends.
+CI_JOBS ?= 6
+CI_FUNCTION_THREADS ?= 6
+CI_ROUTE_THREADS ?= 8
+CI_CHECKS = function model early floorplan-final floorplan-check-test route-check ci-equivalence
+
 ci:
-	@echo "ci: function checks"
-	$(MAKE) function
-	@echo "ci: reference model"
-	$(MAKE) model
-	@echo "ci: the flow at full size through detailed routing, repair and fill"
-	$(MAKE) finish
-	@echo "ci: early sign-off of the placed design in every mode"
-	$(MAKE) early
-	@echo "ci: floorplan check on the routed design, and on a bad input"
-	$(MAKE) floorplan-final
-	$(MAKE) floorplan-check-test
-	@echo "ci: sign-off's layout and timing checks on the routed design"
-	$(MAKE) route-check
-	@echo "ci: equivalence of the routed netlist to the RTL"
-	$(MAKE) equivalence
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: $(words $(CI_CHECKS)) checks, the RTL checks beside the flow"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O ci-checks FUNCTION_THREADS=$(CI_FUNCTION_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+	    && status=passed || status=failed; \
+	echo "ci: $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status = passed
+
+.PHONY: ci-checks ci-equivalence
+ci-checks: $(CI_CHECKS)
+
+# Prove the routed netlist once the flow has written it
+ci-equivalence: $(FLOW_DIR)/final.odb
+	$(MAKE) --no-print-directory equivalence
