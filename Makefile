@@ -23,19 +23,11 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FUNCTION_THREADS)
 
 # Run the sign-off's layout and timing checks on the routed design: placement, memories, supplies,
-# routing, and timing in every mode in one run, and the constraints in every mode in another, whose
-# audit then starts without waiting for the timing sessions
-ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack
-ROUTE_SDC_CHECKS ?= sdc,constrained
+# routing, and timing with its constraints in every mode
+ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack,sdc,constrained
 ROUTE_THREADS ?= $(SIGNOFF_THREADS)
-.PHONY: route-check-layout route-check-constraints
-route-check: route-check-layout route-check-constraints
-
-route-check-layout: $(FLOW_DIR)/final.odb
+route-check: $(FLOW_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(ROUTE_THREADS)
-
-route-check-constraints: $(FLOW_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_SDC_CHECKS) --out $(SIGNOFF_OUT)/route_sdc -j 3
 
 # Show the floorplan check failing on a bad layout
 floorplan-check-test:
