@@ -19,10 +19,13 @@ SWITCH_SDF_CORNER ?= fast
 SWITCH_SDF_CORE_INPUT_PS ?= 212
 SWITCH_SDF_SAMPLE_INPUT_PS ?= 227
 SWITCH_SDF_WINDOW_NS ?=
+# Clock ports delayed by their period less the mean arrival, as CLOCK=PS, for corners whose outputs
+# change after the bench reads them at the falling edge
+SWITCH_SDF_CLOCK_DELAYS ?=
 
 .PHONY: switch-over switch-over-rtl switch-over-netlist switch-over-gating switch-over-sdf switch-over-test
 
-switch-over: switch-over-rtl switch-over-netlist switch-over-gating
+switch-over: switch-over-rtl switch-over-netlist switch-over-gating switch-over-sdf
 
 switch-over-rtl:
 	python3 tools/switch_over.py --rtl --build $(SWITCH_DIR)/rtl --seed $(SWITCH_SEED) --threads $(SWITCH_THREADS) $(SWITCH_SOURCE)
@@ -36,7 +39,9 @@ switch-over-sdf: $(SWITCH_DIR)/gating/func_a_$(SWITCH_SDF_CORNER).log
 	python3 tools/switch_over.py --netlist $(SWITCH_NETLIST) --build $(SWITCH_DIR)/sdf --seed $(SWITCH_SEED) \
 	    --threads $(SWITCH_NETLIST_THREADS) --memory-gb $(SWITCH_MEMORY_GB) $(SWITCH_SOURCE) \
 	    --sdf $(SWITCH_DIR)/routed_$(SWITCH_SDF_CORNER).sdf --core-input-ps $(SWITCH_SDF_CORE_INPUT_PS) \
-	    --sample-input-ps $(SWITCH_SDF_SAMPLE_INPUT_PS) $(if $(SWITCH_SDF_WINDOW_NS),--window-ns $(SWITCH_SDF_WINDOW_NS))
+	    --sample-input-ps $(SWITCH_SDF_SAMPLE_INPUT_PS) --crossings $(SWITCH_DIR)/crossing_registers.txt \
+	    $(addprefix --clock-delay-ps ,$(SWITCH_SDF_CLOCK_DELAYS)) \
+	    $(if $(SWITCH_SDF_WINDOW_NS),--window-ns $(SWITCH_SDF_WINDOW_NS))
 
 # Gating checks of the sample mux: one timer session for each mode and corner, loaded as the
 # clock-tree sessions are. The func_a session at the annotation's corner also writes the delays.
@@ -50,7 +55,8 @@ $(SWITCH_DIR)/gating/%.log: $(SWITCH_NETLIST) $(SWITCH_SPEF) tests/switch_over/c
 	@SWITCH_CORNER=$(call stem_corner,$*) SWITCH_MODE=$(call stem_mode,$*) SWITCH_LIBS="$(CORNER_LIBS_$(call stem_corner,$*))" \
 	    SWITCH_NETLIST=$(abspath $(SWITCH_NETLIST)) SWITCH_SPEF=$(abspath $(SWITCH_SPEF)) SWITCH_TOP=$(DESIGN_TOP) \
 	    SWITCH_SDC=constraints/$(DESIGN_TOP)_$(call stem_mode,$*).sdc \
-	    $(if $(filter func_a_$(SWITCH_SDF_CORNER),$*),SWITCH_SDF=$(SWITCH_DIR)/routed_$(SWITCH_SDF_CORNER).sdf) \
+	    $(if $(filter func_a_$(SWITCH_SDF_CORNER),$*),SWITCH_SDF=$(SWITCH_DIR)/routed_$(SWITCH_SDF_CORNER).sdf \
+	        SWITCH_CROSSINGS=$(SWITCH_DIR)/crossing_registers.txt) \
 	    sta -no_splash -threads 3 -exit tests/switch_over/clock_gating.tcl > $@.partial 2>&1 \
 	    || { tail -20 $@.partial; exit 1; }
 	@mv $@.partial $@

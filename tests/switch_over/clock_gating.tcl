@@ -51,4 +51,33 @@ if {[info exists ::env(SWITCH_SDF)]} {
     }
     write_sdf -divider . -digits 2 $::env(SWITCH_SDF)
     puts "gating: delays written to $::env(SWITCH_SDF)"
+
+    # List the registers at the end of a crossing or a reset's bounded path. Their checks can fail in an
+    # annotated run, because these paths are asynchronous, and the synchronizers and held words make that
+    # harmless. Any other register's failed check is a timing fault.
+    set sample {smp_clk smp_a_clk smp_b_clk}
+    set pairs [list [list core_clk $sample] [list $sample core_clk] {smp_a_clk smp_b_clk} {smp_b_clk smp_a_clk}]
+    set labels [dict create core_clk core_clk $sample sample smp_a_clk smp_a_clk smp_b_clk smp_b_clk]
+    set registers {}
+    foreach pair $pairs {
+        lassign $pair from to
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        foreach path $paths {
+            regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] {} name
+            dict set registers $name [dict get $labels $from]
+        }
+    }
+    set paths [find_timing_paths -from [get_ports {core_rst_n smp_rst_n}] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+        regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] {} name
+        dict set registers $name reset
+    }
+    set file [open $::env(SWITCH_CROSSINGS) w]
+    dict for {name from} $registers {
+        puts $file "[string map {\\ {}} $name]\t$from"
+    }
+    close $file
+    puts "gating: [dict size $registers] registers at the end of a crossing or reset path, in $::env(SWITCH_CROSSINGS)"
 }
