@@ -399,7 +399,7 @@ def parse_packets(events):
     return requests, replies
 
 
-def measure(trace, case_folder, latency_expected, tolerance_ps):
+def measure(trace, case_folder, latency_expected, tolerance_ps, phase_reference="source"):
     events = trace.events
     failures = []
 
@@ -475,11 +475,21 @@ def measure(trace, case_folder, latency_expected, tolerance_ps):
     if source_high is None:
         raise SwitchError("FAIL the trace does not give smp_a_clk's own phases")
     least = min(source_high, source_low) - tolerance_ps
-    for index, window in enumerate(windows):
+    reference = "smp_a_clk's {} ps"
+    judged = windows
+    # With delays the cells' rise and fall differ, so the root's own phases before the first switch, through
+    # the same cells, are what a switch must not undercut
+    if phase_reference == "root":
+        if windows[0]["high"] is None or windows[0]["low"] is None:
+            raise SwitchError("FAIL the root has no phases before the first switch to judge the others by")
+        least = min(windows[0]["high"], windows[0]["low"]) - tolerance_ps
+        reference = "the root's {} ps before the first switch"
+        judged = windows[1:]
+    for window in judged:
         for phase in ("high", "low"):
             if window[phase] is not None and window[phase] < least:
                 failures.append(f"{phase} phase of {window[phase]} ps at {window[phase + '_at'] / 1000:.3f} ns "
-                                f"is narrower than smp_a_clk's {least} ps")
+                                f"is narrower than {reference.format(least)}")
 
     # Follow every beat through the pass-through, grouped by root edge
     rises = sorted(time_ps for time_ps, kind, _, _ in events if kind == "rise")
@@ -590,7 +600,8 @@ def measure(trace, case_folder, latency_expected, tolerance_ps):
     elif not updates[-1]["after_last_switch"]:
         failures.append("no update finished after the last switch")
 
-    return {"powered": powered, "source": (source_high, source_low), "switches": switches, "windows": windows,
+    return {"powered": powered, "source": (source_high, source_low), "least": least, "reference": reference,
+            "switches": switches, "windows": windows,
             "lost": lost, "repeated": repeated, "unexpected": unexpected, "in_flight": len(queue),
             "updates": updates, "failures": failures}
 
@@ -639,6 +650,9 @@ def main():
     parser.add_argument("--case", default="tests/cases/update/n16_d3_stop",
                         help="case folder whose coefficients the bench's switch test expects")
     parser.add_argument("--latency", type=int, default=4, help="pass-through latency in sample cycles")
+    parser.add_argument("--phase-reference", choices=["source", "root"], default="source",
+                        help="judge the root's phases against smp_a_clk's, or against the root's own before "
+                             "the first switch (for annotated runs)")
     parser.add_argument("--tolerance-ps", type=int, default=0,
                         help="how far a root phase may fall below smp_a_clk's narrowest phase")
     parser.add_argument("--sdf", help="annotate the netlist with these delays")
@@ -681,7 +695,7 @@ def main():
         say(f"{len(trace.events)} trace lines, bench verdict {verdict[-1] if verdict else 'missing'}")
 
         # Measure and judge
-        result = measure(trace, args.case, args.latency, args.tolerance_ps)
+        result = measure(trace, args.case, args.latency, args.tolerance_ps, args.phase_reference)
         report(result, os.path.join(build, "figures.txt"))
         failures = list(result["failures"])
         if status != 0:
@@ -696,7 +710,7 @@ def main():
             say(f"FAIL {failure}")
         if failures:
             return 1
-        say(f"PASS {len(result['switches'])} switches, no phase under {min(result['source'])} ps, "
+        say(f"PASS {len(result['switches'])} switches, no phase narrower than {result['reference'].format(result['least'])}, "
             f"no word lost or repeated, latency {args.latency}, {len(result['updates'])} updates match the model")
         return 0
     except SwitchError as error:
