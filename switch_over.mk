@@ -40,7 +40,7 @@ switch-over-sdf: $(SWITCH_DIR)/gating/func_a_$(SWITCH_SDF_CORNER).log
 	    --threads $(SWITCH_NETLIST_THREADS) --memory-gb $(SWITCH_MEMORY_GB) $(SWITCH_SOURCE) \
 	    --sdf $(SWITCH_DIR)/routed_$(SWITCH_SDF_CORNER).sdf --core-input-ps $(SWITCH_SDF_CORE_INPUT_PS) \
 	    --sample-input-ps $(SWITCH_SDF_SAMPLE_INPUT_PS) --crossings $(SWITCH_DIR)/crossing_registers.txt \
-	    $(addprefix --clock-delay-ps ,$(SWITCH_SDF_CLOCK_DELAYS)) \
+	    $(addprefix --clock-delay-ps ,$(SWITCH_SDF_CLOCK_DELAYS)) --phase-reference root \
 	    $(if $(SWITCH_SDF_WINDOW_NS),--window-ns $(SWITCH_SDF_WINDOW_NS))
 
 # Gating checks of the sample mux: one timer session for each mode and corner, loaded as the

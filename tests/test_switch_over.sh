@@ -47,7 +47,8 @@ expect_failure repeated_word "word 000000a0000000145a5a5a5a00026aac left twice"
 
 # Judge the trace as an annotated run, with a made-up timing-check report and list of crossing registers
 annotated() {
-    python3 tools/switch_over.py --log "$1" --build "$work/$2" --timing-checks "$3" --crossings "$4" > "$work/$2.out" 2>&1
+    python3 tools/switch_over.py --log "$1" --build "$work/$2" --timing-checks "$3" --crossings "$4" \
+        --phase-reference root > "$work/$2.out" 2>&1
 }
 
 echo "test: annotated good (violations while the power-up resets are held, and later on a crossing register)"
@@ -90,6 +91,8 @@ expect_annotated_failure() {
 expect_annotated_failure late_check timing_checks.txt \
     'timing-check violation after the power-up reset: 30120 dpd_estimator_tb.dut.u_routed.u_capture.u_store.ref_count[3]$_DFF_P_'
 expect_annotated_failure late_error good.log "bench error after the power-up reset: BENCH ERROR 30.493 ns"
+expect_annotated_failure narrow_phase good.log \
+    "high phase of 300 ps at 47.782 ns is narrower than the root's 508 ps before the first switch"
 
 # A missing list of crossing registers is a failure, never a pass
 echo "test: annotated run without its list of crossing registers"
