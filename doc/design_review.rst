@@ -26,7 +26,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        switch, pause until ``RESUME``
      - Bench ``switch``: scoreboard on every word, latency before and after, narrowest
        root phase at the ports, an update against the model after the switch; the
-       switch-over record (``runs/017-switch-over.rst``)
+       switch-over records, at zero delay (``runs/017-switch-over.rst``) and with the
+       routed delays at FF (``runs/019-annotated-switch-over.rst``)
    * - DR-02
      - ``smp_rst_n`` alone mid-capture makes the Gray write pointer jump, so the core
        sees a false fill and writes stale words

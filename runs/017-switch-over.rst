@@ -178,6 +178,9 @@ checks are not timed in that mode. They are timed in the other mode, with the sa
 Annotated delays
 ----------------
 
+Run 019 (``runs/019-annotated-switch-over.rst``) takes the annotated test to its end at FF
+and SS and sorts its timing-check violations. This section records the first attempt.
+
 The simulator can annotate routed delays on this netlist. The FF session of ``func_a``
 wrote an SDF from ``final.spef`` with both gates' enables free (340 MB). The simulator
 matched every one of the 128,606 cells and applied all 2,350,180 path delays and 962,225
@@ -225,9 +228,10 @@ Not run
 -------
 
 - The annotated run beyond 1,500 ns: switch 2, the same-clock switches and both updates
-  were not simulated with delays, and the annotated run at SS was not tried.
-- The 1,947 timing-check violations of the annotated run were not sorted. Some come from the
-  power-up window and from the bench's inputs, whose delay is only the mean clock arrival.
+  were not simulated with delays here, and the annotated run at SS was not tried. Run 019
+  ran both.
+- The 1,947 timing-check violations of the annotated run were not sorted here. Run 019
+  sorts those of its own runs.
 - Four-state starts. From an unknown state, the bench fails at power-up on the RTL: until
   the mux's enables settle (about 10 ns) the root is unknown, and the bench's reset checker
   sees unknown readies from 5 ns on. The interface allows an undefined root during the

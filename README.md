@@ -27,7 +27,8 @@ targets, the SLVT share, the floorplan check and each script's test on its bad i
 run 016, a plain `make signoff` from a clean checkout of `bcaad4f`
 (`runs/016-clean-signoff.rst`), and of run 015 (`runs/015-clock-eco.rst`), which the table
 below gives. The switch-over simulation, A to B to A under traffic, passes on the RTL and
-on the routed netlist (run 017, `runs/017-switch-over.rst`).
+on the routed netlist (run 017, `runs/017-switch-over.rst`), and on the routed netlist with
+its routed delays at FF and at SS (run 019, `runs/019-annotated-switch-over.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `73ad028`, the last commit that changed `rtl/`.
 At the floorplan the standard cells after scan take 18,494 um² and the 17 macros
@@ -78,7 +79,10 @@ built from the Liberty functions, because the kit's Verilog models of the flip-f
 latches under Verilator. Two hazards have no run that shows them: a core reset that leaves
 the sample-side FIFO write pointer running (nothing is written during a core reset), and a
 Gray pointer jumping several bits through its synchronizer, which zero-delay simulation
-never does (`doc/design_review.rst`, DR-02).
+never does (`doc/design_review.rst`, DR-02). With the SS delays the sample root's low phase
+is 504 ps, 4.5 ps under `smp_a_clk`'s own, before and after every switch, from the rise and
+fall difference of the gate and OR cells; the annotated switch-over runs judge each switch
+against the root's own phases, and one seed was run at each corner (run 019).
 
 ## Documents
 
@@ -113,10 +117,17 @@ routed design and on a bad input, the sign-off's layout and timing checks on the
 design (`make route-check`: placement, memories, supplies, routing, parasitics, slack,
 SDC and constraints, which fail on anything that a `signoff/pending` file does not list;
 there is none now), and
-equivalence of the routed netlist to the RTL (`make equivalence`).
+equivalence of the routed netlist to the RTL (`make equivalence`). These run in one make
+call, side by side where their inputs allow: the RTL checks and the model beside the flow,
+the early sign-off once the design is placed, and the routed design's checks together.
+Each prints its output when it ends, and the target fails if any of them fails.
 
-On a clean clone `make ci` took 58 minutes (3,491 s, commit `bcaad4f`); the flow to fill
-and the RTL checks take most of it.
+`make ci` took 67 minutes one step after another on the landing of `287c2ae` (4,027 s).
+Side by side, on a clean clone of `5c8c817` on a slower machine that also ran two
+simulations, it passed in 80 minutes (4,792 s), where the same steps one after another
+took over 114 (run 020, `runs/020-ci-time.rst`). The sign-off's route checks set that time:
+their nine timing sessions and three constraint audits run about four at a time. The other
+checks end within 16 minutes.
 
 `make signoff` rebuilds to GDS, builds the hand-off views (`make views`: GDS, LEF, Liberty
 for each mode at SS, TT and FF, the routed netlist, SPEF, and a stand-alone SDC for each
