@@ -6,6 +6,12 @@ first switch, and left 1,947 timing-check violations unsorted. This run takes th
 to its end on run 015's routed netlist (built again on this machine by ``make finish``, final
 DEF ``d859cab7``, equal to run 015's) with the FF delays, and with the SS delays.
 
+Each annotated run was made twice, first from the working tree while the script was being
+changed, then with the committed script and the design, bench and cases of commit ``cfca243``
+(``SWITCH_REVISION``). The second runs, whose lines are quoted here, gave the same trace
+figures as the first. The first SS run with the FF run's top, and the first SS run's phase
+check, are described under the SS results.
+
 Method
 ------
 
@@ -30,15 +36,13 @@ held, as ``doc/interface.rst`` allows, and the bench's reset checker sees unknow
 that window. The script therefore judges an annotated run in its own way. Bench errors and
 timing-check violations while the power-up resets are held are counted and listed. Later,
 only a register from the list of crossing registers may fail a timing check, and every
-other timing-check violation or bench error fails the run. The phases, latency, scoreboard
-and updates are judged as in run 017. ``tests/test_switch_over.sh`` shows the judgement
+other timing-check violation or bench error fails the run. The latency, scoreboard and
+updates are judged as in run 017, and the root's phases as the SS results below explain. ``tests/test_switch_over.sh`` shows the judgement
 failing on a later violation inside one domain, on a later bench error and on a missing list.
 
 ::
 
-  make switch-over-sdf                                   # FF, inputs 212 / 227 ps late
-  make switch-over-sdf SWITCH_DIR=build/switch_over_slow SWITCH_SDF_CORNER=slow \
-      SWITCH_SDF_CORE_INPUT_PS=327 SWITCH_SDF_SAMPLE_INPUT_PS=360
+  make switch-over-sdf SWITCH_REVISION=cfca243          # FF, inputs 212 / 227 ps late
 
 The input delays are the mean clock arrivals of ``make clock-tree`` in ``func_a``: 212 and
 227 ps at FF (run 015), 326.9 and 360.2 ps at SS (this machine's rebuild of run 015's layout).
@@ -46,7 +50,7 @@ The input delays are the mean clock arrivals of ``make clock-tree`` in ``func_a`
 Results at FF
 -------------
 
-The whole test ran in 41 minutes (2,477 s). The simulator matched all 128,606
+The whole test ran in 40 minutes (2,396 s). The simulator matched all 128,606
 cells and applied 2,350,180 path delays and 962,225 timing checks.
 
 .. list-table::
@@ -97,7 +101,7 @@ cells and applied 2,350,180 path delays and 962,225 timing checks.
   switch-over: 6 bench errors while the power-up resets were held, before 23.513 ns
   switch-over: 1982 timing-check violations while the power-up resets were held, the last at 2.223 ns
   switch-over: 25 timing-check violations later on 15 checks of registers at the end of a crossing (446 such registers)
-  switch-over: PASS 13 switches, no phase under 508 ps, no word lost or repeated, latency 4, 2 updates match the model
+  switch-over: PASS 13 switches, no phase narrower than the root's 508 ps before the first switch, no word lost or repeated, latency 4, 2 updates match the model
 
 The root's phases are whole source phases, less the OR cell's rise and fall difference: the
 high phase is 1 ps wider and the low phase 1 ps narrower than ``smp_a_clk``'s 509 ps low, so
@@ -145,11 +149,11 @@ outputs change about 190 to 360 ps after it.
 
 ::
 
-  make switch-over-sdf SWITCH_DIR=build/switch_over_slow SWITCH_SDF_CORNER=slow \
+  make switch-over-sdf SWITCH_REVISION=cfca243 SWITCH_DIR=build/switch_over_slow SWITCH_SDF_CORNER=slow \
       SWITCH_SDF_CORE_INPUT_PS=0 SWITCH_SDF_SAMPLE_INPUT_PS=0 \
       SWITCH_SDF_CLOCK_DELAYS="core_clk=524 smp_a_clk=657 smp_b_clk=1674"
 
-It ran the whole test in 47 minutes. Every window gave latency 4, the scoreboard saw no word
+It ran the whole test in 49 minutes (2,915 s). Every window gave latency 4, the scoreboard saw no word
 lost or repeated, and both updates matched the model. The switches requested and completed
 within 0.4 ns of the FF run's times.
 
