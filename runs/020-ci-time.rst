@@ -98,7 +98,10 @@ minutes. That is a projection. The landing's own CI time is the measurement.
 Not done
 --------
 
-- The route checks were not split further. Two sign-off runs of disjoint checks (layout
-  checks in one, parasitics, slack and constraints in the other) would let the routing
-  tiles run beside the timing sessions, but were not tried.
+- The route checks were not split further. Two sign-off runs of disjoint checks were started
+  side by side on the same layout, at ``-j 8`` each, after the CI run: placement, memories,
+  supplies and routing passed in 19 minutes (1,132 s), and parasitics and slack in the other
+  passed after 34.5 minutes (2,068 s), as in the single run, with the constraint audits still
+  to come when this record was written. The split would save only the few minutes by which
+  the routing tiles trail the audits, and was not adopted without a whole CI run of it.
 - No check was moved out of CI and none was replaced by an own script.
