@@ -11,7 +11,7 @@ include switch_over.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci function route-check floorplan-check-test floorplan-final script-tests signoff
+.PHONY: ci function route-check route-timing early-routed floorplan-check-test floorplan-final script-tests signoff
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the whole run, and --release applies the release bars
 SIGNOFF_RECORD ?=
@@ -22,12 +22,29 @@ FUNCTION_THREADS ?= $(FLOW_THREADS)
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FUNCTION_THREADS)
 
-# Run the sign-off's layout and timing checks on the routed design: placement, memories, supplies,
-# routing, and timing with its constraints in every mode
-ROUTE_CHECKS ?= placement,macros,grid,routing,parasitics,slack,sdc,constrained
+# Run the sign-off's layout checks on the routed design: placement, memories, supplies and routing
+ROUTE_CHECKS ?= placement,macros,grid,routing
 ROUTE_THREADS ?= $(SIGNOFF_THREADS)
+
+# Read the routed layout before fill. The fillers are four fifths of its instances, and the
+# sign-off runs its tools side by side only as far as its memory estimate, which grows with the
+# database, allows.
+ROUTE_LAYOUT ?= final_unfilled
 route-check: $(FLOW_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(ROUTE_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D layout=$(ROUTE_LAYOUT) --only $(ROUTE_CHECKS) --out $(SIGNOFF_OUT)/route -j $(ROUTE_THREADS)
+
+# Run the sign-off's slack check with extracted parasitics in every mode and corner. It is a run of
+# its own so that the routing check's tiles need not wait for the timing sessions' memory.
+ROUTE_TIMING_THREADS ?= $(SIGNOFF_THREADS)
+route-timing: $(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D layout=$(ROUTE_LAYOUT) --only parasitics,slack --out $(SIGNOFF_OUT)/route_timing -j $(ROUTE_TIMING_THREADS)
+
+# Hold the routed netlist's constraints to the specification, as the early run does on the placed
+# design: no unconstrained endpoint, no exception that matches nothing. The whole run's own audit
+# with parasitics, which also judges the reference pins, runs in make signoff.
+EARLY_ROUTED_THREADS ?= $(SIGNOFF_THREADS)
+early-routed: $(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(ROUTE_LAYOUT).def --out $(SIGNOFF_OUT)/early_routed -j $(EARLY_ROUTED_THREADS)
 
 # Show the floorplan check failing on a bad layout
 floorplan-check-test:
@@ -71,16 +88,20 @@ signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 # Run what every landing must pass. The RTL checks and the reference model run beside the flow, the
 # early sign-off starts once the design is placed, and the routed design's checks run side by side.
-# -k lets every check finish, and -O prints each check's output in one piece when it ends.
-CI_JOBS ?= 6
+# -k lets every check finish, and -O prints each check's output in one piece when it ends. The timing
+# run gets nine cores so that its nine sessions, one for each mode and corner, run at once.
+CI_JOBS ?= 8
 CI_FUNCTION_THREADS ?= 6
-CI_ROUTE_THREADS ?= 8
-CI_CHECKS = function model early floorplan-final floorplan-check-test route-check ci-equivalence
+CI_ROUTE_THREADS ?= 4
+CI_ROUTE_TIMING_THREADS ?= 9
+CI_EARLY_ROUTED_THREADS ?= 3
+CI_CHECKS = function model early floorplan-final floorplan-check-test route-check route-timing early-routed ci-equivalence
 
 ci:
 	@echo "ci: $(words $(CI_CHECKS)) checks, the RTL checks beside the flow"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O ci-checks FUNCTION_THREADS=$(CI_FUNCTION_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+	    ROUTE_TIMING_THREADS=$(CI_ROUTE_TIMING_THREADS) EARLY_ROUTED_THREADS=$(CI_EARLY_ROUTED_THREADS) \
 	    && status=passed || status=failed; \
 	echo "ci: $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status = passed

@@ -5,10 +5,11 @@ patience = 3
 
 [vars]
 flow = "build/flow"
+layout = "final"
 
 [files]
 synth = "build/synth/dpd_estimator.v"
-def = "$flow/final.def"
+def = "$flow/$layout.def"
 gds = "$flow/dpd_estimator.gds"
 
 [[macro]]
