@@ -105,3 +105,6 @@ Not done
   to come when this record was written. The split would save only the few minutes by which
   the routing tiles trail the audits, and was not adopted without a whole CI run of it.
 - No check was moved out of CI and none was replaced by an own script.
+
+Run 021 found why the route checks ran three sessions at a time, and brought ``make ci`` to 43
+minutes on this machine (``runs/021-ci-time.rst``).

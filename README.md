@@ -111,23 +111,25 @@ The test command, which `.ci/run` runs after installing its packages:
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the
 reference model's tests (`make model`), the flow at full size through synthesis,
-placement, clock trees, routing, the clock ECO, the routed repair and fill (`make finish`), the early
-sign-off of the placed design in every mode (`make early`), the floorplan check on the
-routed design and on a bad input, the sign-off's layout and timing checks on the routed
-design (`make route-check`: placement, memories, supplies, routing, parasitics, slack,
-SDC and constraints, which fail on anything that a `signoff/pending` file does not list;
-there is none now), and
-equivalence of the routed netlist to the RTL (`make equivalence`). These run in one make
-call, side by side where their inputs allow: the RTL checks and the model beside the flow,
-the early sign-off once the design is placed, and the routed design's checks together.
+placement, clock trees, routing, the clock ECO, the routed repair and fill (`make finish`),
+the early sign-off of the placed design in every mode (`make early`), the floorplan check on
+the routed design and on a bad input, and equivalence of the routed netlist to the RTL
+(`make equivalence`). On the routed design before fill (`final_unfilled.def`) it runs three
+sign-off runs: placement, memories, supplies and routing (`make route-check`), parasitics and
+slack in every mode and corner (`make route-timing`), and the early run's constraint checks on
+the routed netlist (`make early-routed`). They fail on anything that a `signoff/pending` file
+does not list; there is none now. The whole run's constraint audit with parasitics, which also
+judges the reference pins of the port budgets, runs in `make signoff` only. These run in one
+make call, side by side where their inputs allow: the RTL checks and the model beside the
+flow, the early sign-off once the design is placed, and the routed design's checks together.
 Each prints its output when it ends, and the target fails if any of them fails.
 
-`make ci` took 67 minutes one step after another on the landing of `287c2ae` (4,027 s).
-Side by side, on a clean clone of `5c8c817` on a slower machine that also ran two
-simulations, it passed in 80 minutes (4,792 s), where the same steps one after another
-took over 114 (run 020, `runs/020-ci-time.rst`). The sign-off's route checks set that time:
-their nine timing sessions and three constraint audits run about four at a time. The other
-checks end within 16 minutes.
+`make ci` passed in 43 minutes (2,582 s) on a clean clone of `4bfdd4a` on this project's
+build machine (run 021, `runs/021-ci-time.rst`), against 80 minutes there before (run 020)
+and 76 on the landing of `f0b1ffb` (4,546 s). The fillers are four fifths of the final
+layout's instances, and the sign-off's memory estimate, which grows with the database, had
+let only three of its nine timing sessions run at once. The early run on the routed design
+ends last.
 
 `make signoff` rebuilds to GDS, builds the hand-off views (`make views`: GDS, LEF, Liberty
 for each mode at SS, TT and FF, the routed netlist, SPEF, and a stand-alone SDC for each
