@@ -129,6 +129,9 @@ Not done
   audit. At ``-j 7`` they would run together and end about twelve minutes earlier, with about
   8 GB more in use at the peak; that was not tried, so the 47 GB of this machine keep their
   headroom.
+- CI's layout checks no longer see the fillers. Their rails, and the supplies' connection
+  through them, are judged only by the whole run on ``final.def`` in ``make signoff``. The
+  floorplan check in CI still reads ``final.def``.
 - The statement of work aims at 30 minutes; this is 43. No check was left out of CI to reach
   it, and the whole run's audit with parasitics moved from CI to ``make signoff`` only.
 - The landing's own CI time is the measurement that counts; it was not known when this
