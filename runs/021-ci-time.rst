@@ -121,6 +121,21 @@ with nothing else running:
 same machine. The most memory in use was 35 GB of 47, while the nine sessions ran. The
 flow's final DEF and the figures of every check equal run 015's.
 
+The whole sign-off after the change
+-----------------------------------
+
+The configuration now names the DEF through a variable, so ``make signoff`` was started on
+commit ``9691735`` with the existing ``build/`` (only the finish stage reran, and its final
+DEF is again ``d859cab7``). Every project script passed: the hand-off views, the scan shift
+through all 16 chains, the four-state reset simulation on the RTL and the routed netlist,
+the clock-tree targets, the SLVT share (2.1%), the floorplan check and each script's test on
+its bad inputs. When this record was written, 2 h 50 min in, the whole run had passed 24
+checks with none failed (lock, rebuilt, size, design, structure, equiv, grid, crossings, lvs,
+coverage, placement, bench, rtl, parasitics, electrical, slack, corners, macros, power, ir,
+exceptions, constrained, clocks and sdc; frozen and antenna not applicable). Its drc,
+gatesim, mutants, goals, faults, levels and record checks had not ended, and the run was not
+finished, so it gives no verdict.
+
 Not done
 --------
 
