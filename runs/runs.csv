@@ -24,3 +24,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 019,2026-12-24,cfca243 (RTL and bench) / rebuild of 9dc0641's layout (netlist),3,switch-over with routed delays (FF pass; SS pass judged against the root's own phases),,,,,,,,019-annotated-switch-over.rst
 020,2026-12-24,5c8c817,3,make ci side by side on a clean clone (pass in 4792 s),128987,20509,,,,,0,020-ci-time.rst
 021,2026-12-24,4bfdd4a,3,make ci with the route checks on the unfilled routed DEF on a clean clone (pass in 2582 s),128987,20509,29.1,,11.3,,0,021-ci-time.rst
+022,2026-12-24,0cc1e69,3,make signoff with --release from a clean checkout of main (SIGNOFF PASS; lock not applicable in the clone; project checks pass),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,022-release-bars-main.rst

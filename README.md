@@ -30,6 +30,14 @@ below gives. The switch-over simulation, A to B to A under traffic, passes on th
 on the routed netlist (run 017, `runs/017-switch-over.rst`), and on the routed netlist with
 its routed delays at FF and at SS (run 019, `runs/019-annotated-switch-over.rst`).
 
+Main after the release changed only CI and the sign-off configuration, which now names its
+DEF through a variable (runs 020 and 021). One `make signoff SIGNOFF_RELEASE=--release`
+from a clean checkout of `0cc1e69` gave `SIGNOFF PASS` under the release bars again, with
+30 checks passed, the same final DEF and the same figures, and every project check passed
+(run 022, `runs/022-release-bars-main.rst`, 4 h 21 min). Its lock check was not applicable,
+because that clone had no lock beside it; `signoff run ... --only lock` on the same commit
+passed.
+
 **RTL freeze.** The RTL is frozen at commit `73ad028`, the last commit that changed `rtl/`.
 At the floorplan the standard cells after scan take 18,494 um² and the 17 macros
 19,195 um²; 63% starting utilization gives a core of 299.5 x 199.8 um (59,848 um²) and a
@@ -40,34 +48,34 @@ from a report, a review or a failing test.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Starting utilization | 63% | 63.0% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Die area | at most 62,100 um² | 62,023 um² | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Setup slack at SS, `shift` | met | +194.0 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Slew, load, fanout, port buffers | within limits | 19 of 19 items | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| SLVT share | at most 35% | 2.1% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Starting utilization | 63% | 63.0% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Die area | at most 62,100 um² | 62,023 um² | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Setup slack at SS, `shift` | met | +194.0 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Slew, load, fanout, port buffers | within limits | 19 of 19 items | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| SLVT share | at most 35% | 2.1% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Equivalence, routed netlist to RTL | proved | proved (42 s) | run 015, `9dc0641` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Testbench runs | all pass | 18 of 18 bench items | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
-| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | runs 015, 016 and 018, `9dc0641` / `bcaad4f` / `a1c264c` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Testbench runs | all pass | 18 of 18 bench items | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 
 Weak points: the margins are thin on `core_clk`'s skew (53.5 of 60 ps), which the clock ECO leaves alone
 because tapping its gates higher loaded the upper nets (run 015), and on hold (11.3 ps,
@@ -125,8 +133,9 @@ flow, the early sign-off once the design is placed, and the routed design's chec
 Each prints its output when it ends, and the target fails if any of them fails.
 
 `make ci` passed in 43 minutes (2,582 s) on a clean clone of `4bfdd4a` on this project's
-build machine (run 021, `runs/021-ci-time.rst`), against 80 minutes there before (run 020)
-and 76 on the landing of `f0b1ffb` (4,546 s). The fillers are four fifths of the final
+build machine (run 021, `runs/021-ci-time.rst`), and in 41 minutes (2,450 s) on the landing
+of `0cc1e69`, against 80 minutes there before (run 020) and 76 on the landing of `f0b1ffb`
+(4,546 s). The fillers are four fifths of the final
 layout's instances, and the sign-off's memory estimate, which grows with the database, had
 let only three of its nine timing sessions run at once. The early run on the routed design
 ends last.
@@ -138,8 +147,9 @@ sign-off. Beside it run the project's own checks: the scan shift simulation thro
 16 chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
 clock-tree targets (`make clock-tree`), the SLVT share (`make vt-share`), the floorplan
 check on the final layout, and each of these scripts' test on a bad input
-(`make script-tests`). The whole sign-off takes about 105 minutes at `-j 4`, and
-`make signoff` about 2 h 20 min from a clean checkout. `SIGNOFF_RECORD=--record` renews
+(`make script-tests`). The whole sign-off took 3 h 50 min at `-j 4`, and `make signoff`
+4 h 21 min from a clean checkout (run 022); the constraint audits with parasitics take the
+first two and a half hours of the four workers. `SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`, which the sign-off's record check compares later runs against, and
 `SIGNOFF_RELEASE=--release` applies the release bars. The sign-off's faults check plants
 each patch of `tests/cases/faults/` in a copy of the project and expects the bench run
