@@ -150,4 +150,6 @@ Not done
 - The statement of work aims at 30 minutes; this is 43. No check was left out of CI to reach
   it, and the whole run's audit with parasitics moved from CI to ``make signoff`` only.
 - The landing's own CI time is the measurement that counts; it was not known when this
-  record was written.
+  record was written. The landing of ``0cc1e69`` passed CI in 2,450 s (41 minutes).
+- The whole run on this configuration was cut off here; run 022 ran it to its end on
+  ``0cc1e69`` (SIGNOFF PASS under the release bars).
