@@ -5,6 +5,7 @@ include model.mk
 include sim.mk
 include views.mk
 include switch_over.mk
+include formal.mk
 
 # Remove a stage's result when its recipe or its check fails, so that the next run repeats it
 .DELETE_ON_ERROR:

@@ -36,10 +36,14 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        and the input readies low while either is in effect
      - Bench ``reset_smp`` (mid-capture and at each cycle of a FIFO transfer, START in
        each core cycle around the end of a sample reset, then a clean capture and update
-       against the model); sign-off ``faults``, fault ``read_pointer_reset``. A core reset
-       that leaves the sample-side write pointer running shows at no port, because the
-       capture front is idle during a core reset, and no run covers it. Multi-bit jumps of
-       a Gray pointer through its synchronizer are not exercised in zero-delay simulation
+       against the model); sign-off ``faults``, fault ``read_pointer_reset``; ``make
+       fifo-proof``, an unbounded proof of the capture FIFO (``ADDR_W`` 2) with free resets
+       on both pins and synchronizers that may take each changing bit old or new, so that a
+       pointer's multi-bit jump to 0 arrives as a mixture. It holds both pointers at 0 in
+       either reset, one Gray bit per edge outside reset, and every word in order; a write
+       reset without ``core_rst_smp`` fails it (``make fifo-proof-test``). Its harness copies
+       ``rtl/capture.sv``'s two reset lines and checks them by text. At the ports, a core
+       reset that leaves the write pointer running still shows in no bench run
    * - DR-03
      - A core reset alone returns the sample clock to ``smp_a_clk`` while the
        neighbours stay in mode B
