@@ -95,8 +95,10 @@ CI_JOBS ?= 8
 CI_FUNCTION_THREADS ?= 6
 CI_ROUTE_THREADS ?= 4
 CI_ROUTE_TIMING_THREADS ?= 9
-CI_EARLY_ROUTED_THREADS ?= 3
-CI_CHECKS = function model early floorplan-final floorplan-check-test route-check route-timing early-routed ci-equivalence
+# Seven workers let the early run's three constraint audits, one a mode, run together
+CI_EARLY_ROUTED_THREADS ?= 7
+CI_CHECKS = function model early floorplan-final floorplan-check-test route-check route-timing early-routed ci-equivalence \
+    fifo-proof fifo-proof-test
 
 ci:
 	@echo "ci: $(words $(CI_CHECKS)) checks, the RTL checks beside the flow"

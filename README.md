@@ -84,10 +84,13 @@ survive, each without an effect at the ports (`runs/007-full-signoff.rst`). DRC 
 of the die's 651 windows, as the sign-off command draws them. Power and IR drop rest on the
 SRAMs' typical-only views and are estimates. Own simulations of netlists use cell models
 built from the Liberty functions, because the kit's Verilog models of the flip-flops act as
-latches under Verilator. Two hazards have no run that shows them: a core reset that leaves
-the sample-side FIFO write pointer running (nothing is written during a core reset), and a
-Gray pointer jumping several bits through its synchronizer, which zero-delay simulation
-never does (`doc/design_review.rst`, DR-02). With the SS delays the sample root's low phase
+latches under Verilator. The capture FIFO's reset and crossing hazards (`doc/design_review.rst`, DR-02) rest on
+a formal proof of the FIFO with its reset wiring and synchronizers that may take each
+changing bit old or new (`make fifo-proof`, `tests/formal/README.rst`): it proves the
+observation FIFO's size in CI and the reference FIFO's size only when asked
+(`FORMAL_TASKS`, about five minutes), and it assumes the capture front's push and pop
+rules. No bench run shows a core reset that leaves the sample-side write pointer running,
+because nothing is written during a core reset. With the SS delays the sample root's low phase
 is 504 ps, 4.5 ps under `smp_a_clk`'s own, before and after every switch, from the rise and
 fall difference of the gate and OR cells; the annotated switch-over runs judge each switch
 against the root's own phases, and one seed was run at each corner (run 019).
@@ -110,7 +113,8 @@ against the root's own phases, and one seed was run at each corner (run 019).
 The tools are the installed synthesis, layout, simulation and equivalence tools named
 in `tools/README.rst`, the sign-off command `signoff`, OpenROAD and OpenSTA (pictures,
 clock-tree measurement), KLayout's Python module (the GDS), Yosys and Verilator (the scan
-shift simulation), Python 3 with NumPy and pytest, and GNU make. The ASAP7 platform is
+shift simulation), Python 3 with NumPy and pytest, SymbiYosys with the Yices and ABC engines (the FIFO
+proof), and GNU make. The ASAP7 platform is
 read from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which `.ci/run` runs after installing its packages:
@@ -122,7 +126,8 @@ reference model's tests (`make model`), the flow at full size through synthesis,
 placement, clock trees, routing, the clock ECO, the routed repair and fill (`make finish`),
 the early sign-off of the placed design in every mode (`make early`), the floorplan check on
 the routed design and on a bad input, and equivalence of the routed netlist to the RTL
-(`make equivalence`). On the routed design before fill (`final_unfilled.def`) it runs three
+(`make equivalence`), the capture FIFO proof and its test on bad copies of the design
+(`make fifo-proof`, `make fifo-proof-test`, with SymbiYosys). On the routed design before fill (`final_unfilled.def`) it runs three
 sign-off runs: placement, memories, supplies and routing (`make route-check`), parasitics and
 slack in every mode and corner (`make route-timing`), and the early run's constraint checks on
 the routed netlist (`make early-routed`). They fail on anything that a `signoff/pending` file
