@@ -137,13 +137,13 @@ make call, side by side where their inputs allow: the RTL checks and the model b
 flow, the early sign-off once the design is placed, and the routed design's checks together.
 Each prints its output when it ends, and the target fails if any of them fails.
 
-`make ci` passed in 43 minutes (2,582 s) on a clean clone of `4bfdd4a` on this project's
-build machine (run 021, `runs/021-ci-time.rst`), and in 41 minutes (2,450 s) on the landing
-of `0cc1e69`, against 80 minutes there before (run 020) and 76 on the landing of `f0b1ffb`
-(4,546 s). The fillers are four fifths of the final
+`make ci` passed in 33 minutes (1,975 s) on a clean clone of `d212a32` on this project's
+build machine, with the FIFO proof and the routed early run on seven workers, at a peak of
+43 GB of 47 (run 023, `runs/023-ci-formal.rst`). Before that it took 43 minutes there
+(2,582 s, run 021) and 41 on the landing of `0cc1e69` (2,450 s), and 80 minutes in run 020. The fillers are four fifths of the final
 layout's instances, and the sign-off's memory estimate, which grows with the database, had
-let only three of its nine timing sessions run at once. The early run on the routed design
-ends last.
+let only three of its nine timing sessions run at once. The routing check on the routed
+design now ends last.
 
 `make signoff` rebuilds to GDS, builds the hand-off views (`make views`: GDS, LEF, Liberty
 for each mode at SS, TT and FF, the routed netlist, SPEF, and a stand-alone SDC for each
