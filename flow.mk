@@ -129,7 +129,7 @@ CORNER_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_SHIFT_SDC=constraint
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/placed.odb always
 	@$(call stamp,$@,$(FLOW_DIR)/placed.def $(wildcard constraints/*) flow/cts.tcl flow/hold_shift.tcl \
-	    flow/libraries.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS) $(DONT_USE) $(CLOCK_BUFFERS) $(MEMORY_LEAD))
+	    flow/libraries.tcl $(PNR_HOOKS)/stage_options.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS) $(DONT_USE) $(CLOCK_BUFFERS) $(MEMORY_LEAD))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	@echo "cts: running the clock tree stage"
@@ -142,7 +142,7 @@ cts: $(FLOW_DIR)/cts.odb
 # Global and detailed routing, with setup and hold repaired on the global routes
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb always
-	@$(call stamp,$@,$(FLOW_DIR)/cts.odb $(wildcard constraints/*) flow/route.tcl flow/libraries.tcl,$(MAIN_SDC))
+	@$(call stamp,$@,$(FLOW_DIR)/cts.odb $(wildcard constraints/*) flow/route.tcl flow/libraries.tcl $(PNR_HOOKS)/stage_options.tcl,$(MAIN_SDC))
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.stamp
 	@echo "route: running the routing stage"

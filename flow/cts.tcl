@@ -42,11 +42,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins held off the tree"
 
-# Build the trees from the fastest buffers, which keep the insertion within its limits. The skew
-# bound keeps the builder from spending skew on timing.
+# Build the trees from the fastest buffers, which keep the insertion within its limits. The layout
+# tool's hook bounds the skew, which the builder would otherwise spend on timing.
+source $::env(FLOW_HOOKS)/stage_options.tcl
 set clock_buffers $::env(FLOW_CLOCK_BUFFERS)
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-    -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    {*}$clock_tree_options -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Clock each memory ahead of the registers that launch into it, so that its 50 ps of hold needs no
 # buffers on its inputs. Hung on register leaves, 58 ps behind them, the memories took 8,232 hold

@@ -27,7 +27,8 @@ repair_design
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -hold_missed_only
+source $::env(FLOW_HOOKS)/stage_options.tcl
+repair_timing -hold -hold_margin 10 {*}$global_hold_options
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement
 global_route -end_incremental
