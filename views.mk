@@ -39,8 +39,9 @@ $(VIEWS_DIR)/clock_tree/%.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/clock_tree.tc
 	    || { tail -20 $(@:.txt=.log); exit 1; }
 	@grep "^clock tree:" $(@:.txt=.log)
 
-# Least memory clock lead at SS that the check accepts, in ps
-MEMORY_LEAD_MIN ?= 25
+# Least memory clock lead that the check accepts, in ps: the tap's aim at SS, and at FF the memory's
+# hold, its uncertainty and margin less the launching register's clock-to-output
+MEMORY_LEAD_MIN ?= slow=50 fast=28
 
 clock-tree: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_tree/$(mode)_$(corner).txt))
 	python3 scripts/check_clock_tree.py --reports $(VIEWS_DIR)/clock_tree --corners $(VIEWS_CORNERS) \

@@ -9,7 +9,6 @@ INSERTION_LIMIT_PS = {"core_clk": 380.0, "smp_clk": 450.0}
 INSERTION_CORNER = "slow"
 SKEW_LIMIT_PS = 60.0
 SAMPLE_MODE_LIMIT_PS = 20.0
-LEAD_CORNER = "slow"
 DOMAIN_NAMES = {"core_clk": "core_clk", "smp_clk": "sample root (smp_clk)"}
 
 
@@ -83,9 +82,17 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--source", default="", help="the layout files measured, for the title")
     parser.add_argument("--out", required=True, type=pathlib.Path)
-    parser.add_argument("--memory-lead", required=True, type=float,
-                        help="least lead in ps of each memory over its launching registers at the slow corner")
+    parser.add_argument("--memory-lead", required=True, nargs="+", metavar="CORNER=PS",
+                        help="least lead in ps of each memory over its launching registers at a corner;"
+                             " at a corner not named the lead must be above 0")
     args = parser.parse_args()
+    lead_limits = {}
+    for item in args.memory_lead:
+        corner, separator, value = item.partition("=")
+        if not separator:
+            fail(f"--memory-lead {item} is not CORNER=PS")
+        if corner in args.corners:
+            lead_limits[corner] = float(value)
 
     # read every corner and mode
     results = {}
@@ -178,9 +185,9 @@ def main():
     lines.append("")
     for (corner, report_mode), (_, memories) in results.items():
         for memory in memories:
-            if corner == LEAD_CORNER and memory["lead"] < args.memory_lead:
+            if corner in lead_limits and memory["lead"] < lead_limits[corner]:
                 misses.append(f"{corner} {report_mode} {memory['pin']} lead {memory['lead']:.1f} ps under"
-                              f" {args.memory_lead:.0f} ps against {memory['earliest_pin']}")
+                              f" {lead_limits[corner]:.0f} ps against {memory['earliest_pin']}")
             elif memory["lead"] <= 0.0:
                 misses.append(f"{corner} {report_mode} {memory['pin']} lead {memory['lead']:.1f} ps, not above 0 ps,"
                               f" against {memory['earliest_pin']}")
@@ -189,8 +196,9 @@ def main():
     lines.append(f"Targets: insertion at {INSERTION_CORNER} at most "
                  + ", ".join(f"{limit:.0f} ps on {clock}" for clock, limit in INSERTION_LIMIT_PS.items())
                  + f"; skew at most {SKEW_LIMIT_PS:.0f} ps and the sample root's modes within"
-                 f" {SAMPLE_MODE_LIMIT_PS:.0f} ps at every corner; memory lead at least"
-                 f" {args.memory_lead:.0f} ps at {LEAD_CORNER} and above 0 ps at every corner")
+                 f" {SAMPLE_MODE_LIMIT_PS:.0f} ps at every corner; memory lead at least "
+                 + ", ".join(f"{limit:.0f} ps at {corner}" for corner, limit in lead_limits.items())
+                 + " and above 0 ps at every corner")
     for miss in misses:
         lines.append(f"MISS {miss}")
     verdict = f"FAIL, {len(misses)} targets missed" if misses else "PASS"
