@@ -217,19 +217,20 @@ early: $(FLOW_DIR)/placed.odb
 
 # Layout pictures of the placed and the routed design
 
-PICTURE_PNG ?= doc/images/placed.png
+# The selection and the labels work only with the GUI loaded, which runs here without a display
+PICTURE_PNG ?= $(FLOW_DIR)/placed.png
 ROUTED_PNG ?= doc/images/routed.png
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl
 
 picture: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(dir $(PICTURE_PNG))
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PLAN=$(FLOW_DIR)/plan.json PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
 	    $(PICTURE_RUN) > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PICTURE_PNG)"
 
 picture-routed: $(FLOW_DIR)/final.odb
 	@mkdir -p $(dir $(ROUTED_PNG))
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $(ROUTED_PNG)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PLAN=$(FLOW_DIR)/plan.json PICTURE_PNG=$(abspath $(ROUTED_PNG)) \
 	    $(PICTURE_RUN) > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -5 $(FLOW_DIR)/picture_routed.log; exit 1; }
 	@echo "picture: $(ROUTED_PNG)"
 

@@ -7,12 +7,14 @@ for a correction by conjugate gradient started from the live coefficients, and s
 the result to the actuator, while the reference passes through to it. It is one flat
 ASAP7 block at 1.175 GHz with 17 SRAM macros.
 
-<img src="doc/images/routed.png" width="600" alt="Routed dpd_estimator with metal hidden: SRAM bank columns, logic channels between them, register files at the east edge">
+<img src="doc/images/routed.png" width="600" alt="Routed dpd_estimator with metal hidden: registers coloured by unit, the SRAM bank columns, the logic channels between them and the register files at the east edge">
 
 The picture shows the routed layout of run 015 with every metal layer hidden
-(`make picture-routed`): the capture and Gram bank columns (black, named), the logic
-channels between them, the four register files at the east edge and, in grey across the
-middle, the regions of the pass-through stages.
+(`make picture-routed`). The registers and memories of each unit are coloured: the Gram
+array (`u_array`) green, the scalar unit with its register files (`u_scalar`) yellow, the
+capture (`u_capture`) cyan, the pass-through stages (`u_pass`) pink across the middle, and
+the sequencer (`u_seq`) orange. The logic cells that synthesis names flat are grey. The
+channels between the bank columns carry their names at the top edge.
 
 ## Status
 
