@@ -27,7 +27,11 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Bench ``switch``: scoreboard on every word, latency before and after, narrowest
        root phase at the ports, an update against the model after the switch; the
        switch-over records, at zero delay (``runs/017-switch-over.rst``) and with the
-       routed delays at FF (``runs/019-annotated-switch-over.rst``)
+       routed delays at FF and at SS (``runs/019-annotated-switch-over.rst``), both
+       passing. At SS the root's low phase is 504 ps in every window, 4.5 ps under
+       ``smp_a_clk``'s, from the mux cells' rise and fall difference and not from a
+       switch, so run 019 judges each switch against the root's own narrowest phase
+       before the first switch
    * - DR-02
      - ``smp_rst_n`` alone mid-capture makes the Gray write pointer jump, so the core
        sees a false fill and writes stale words

@@ -441,7 +441,7 @@ stopped while any side may be on the other clock:
    stage or skid register and ``m_ref_tvalid`` is low. This needs ``m_ref_tready``.
 #. The mux disables the current source's gate, waits until that is seen in the new
    source's domain, and enables the new source's gate. The sample root stops for a
-   few cycles and never has a phase narrower than ``smp_a_clk``'s.
+   few cycles, and the switch never makes a root phase narrower than the source's.
 #. ``SWITCH_DONE`` is sent and the block stays paused: input readies low and
    ``m_ref_tvalid`` low.
 #. The neighbours switch their clocks, then send ``RESUME``. The block answers
@@ -449,6 +449,12 @@ stopped while any side may be on the other clock:
 
 No transfer happens on a sample-domain port from step 2 until ``RESUME``. The
 pass-through latency in sample cycles is the same before and after.
+
+Note that the mux's gate and OR cells rise and fall at slightly different speeds, so the
+root's low phase is narrower than the source's at any time, not only around a switch. At
+SS it is 504 ps against ``smp_a_clk``'s 508.5 ps, before and after every switch (run 019).
+Static timing covers this distortion, as the plan's clocking section explains, and a
+switch must not cut a phase below what the root carries before it.
 
 Resets
 ------

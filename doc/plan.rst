@@ -393,10 +393,23 @@ Clocks and modes
 The sample root comes from a glitch-free mux of kit cells. Each source passes an
 ``ICGx1`` clock gate whose enable comes from a register in that source's domain, and
 the two gated clocks are combined by an OR gate. The enable of a source rises only
-after the other source's enable, synchronized into its domain, is low, so the root
-never carries a phase narrower than ``smp_a_clk``'s. Each root (core and sample) then
-has a scan mux (an inverter and an AO22 cell) that selects ``scan_clk`` when
+after the other source's enable, synchronized into its domain, is low, so the switch
+sequence itself never makes a root phase narrower than the source's. Each root (core and
+sample) then has a scan mux (an inverter and an AO22 cell) that selects ``scan_clk`` when
 ``test_mode`` is high.
+
+The cells of the mux do narrow the low phase a little. At SS the path from ``smp_a_clk``
+through its gate and the OR cell falls 4.5 ps slower than it rises, so the root's low
+phase is 504 ps against the source's 508.5 ps, before the first switch and after every
+switch alike (run 019, with the routed delays). This duty-cycle distortion is left to
+static timing. The timer propagates the rising and falling edges through the mux
+separately, so each clock pin sees the narrowed phase. The sample domain has no
+half-cycle path, because every register and clock gate there acts on the rising edge and
+no constraint names a falling edge, so the narrower low phase shortens no timed path. It
+matters only to the minimum pulse width checks at the clock pins, which report no
+violation in any mode or corner (run 019). The switch-over simulation with routed delays therefore
+judges each switch against the narrowest phase that the root carries before the first
+switch.
 
 The sign-off modes are ``func_a`` (the main mode), ``func_b`` and ``shift``. In
 ``func_a`` case analysis sets only ``smp_b_clk``'s gate enable to 0, and ``func_b``
@@ -407,8 +420,11 @@ functional modes ``scan_in`` is held at 0 and each ``scan_out`` is gated by
 ``scan_en``.
 
 Each memory is clocked ahead of the registers that launch into it. A memory asks 50 ps
-of hold on every input, and a launching register's clock-to-output at FF is about 35 ps,
-so a memory clocked with its registers needs hold buffers on every input. The memories'
+of hold on every input, and no launching register's clock-to-output at FF is below about
+35 ps (the kit's scan flop at its lightest load and fastest clock slope), so a memory
+clocked with its registers needs hold buffers on every input. Loaded registers are slower
+(the path into bank G6 that run 012 traced had 46 ps), but the lead is sized for the
+fastest, so that no memory input needs a hold buffer. The memories'
 clock pins are therefore left out of the tree while it is built. Each memory then gets a
 clock buffer of its own, placed beside its nearest register and tapped on the tree net
 above that register at which the memory's clock arrives at least 50 ps (at SS) before the
@@ -418,7 +434,9 @@ shared tree, which leaves 28 ps. The tree's delays at SS are about 1.7 times tho
 which gives the 50 ps (``MEMORY_LEAD`` in ``flow.mk``). The memories' input paths lose the
 same time from their setup slack, which was at least 226 ps at SS before the lead, and
 their output paths gain it. The skew target of 60 ps in each domain applies to the
-registers alone. ``make clock-tree`` reports each memory's lead at every corner.
+registers alone. ``make clock-tree`` reports each memory's lead at every corner and holds
+it to these two values: it fails a lead under 50 ps at SS or under 28 ps at FF
+(``MEMORY_LEAD_MIN`` in ``views.mk``), and one that is not above 0 at any other corner.
 
 The tree builder hangs a clock gate on a leaf as it would a register, so a gated register
 carries the gate and its buffers on top of a full leaf's insertion. After routing, in a
@@ -450,14 +468,20 @@ OpenROAD's ``initialize_floorplan`` counts it. Banks stand in columns of two wit
 ::
 
   north: configuration pins over the east region
-  +------+------+------+------+------+------+------+------+------+------+----------+
-  | west | C0   | cap. | C2   | G0   | lanes| G2   | G4   | lanes| G6   | east     |
-  | smp  | pins>| and  |<pins | pins>| 0-2  |<pins | pins>| 3-5  |<pins | scalar,  |
-  | in,  | C1   | basis| C3   | G1   |      | G3   | G5   |      | G7   | x r p q, |
-  | FIFO,| pins>|      |<pins | pins>|      |<pins | pins>|      |<pins | sequencer|
-  | C4   |      |      |      |      |      |      |      |      |      |          |
-  +------+------+------+------+------+------+------+------+------+------+----------+
+  +--------+------+---------+------+------+------------+------+------+------------+------+-----------+
+  | west   | C1   | capture | C3   | G1   | lanes_low  | G3   | G5   | lanes_high | G7   | east      |
+  | C4,    | pins>| basis,  |<pins | pins>| Gram store |<pins | pins>| Gram store |<pins | scalar,   |
+  | smp in,| C0   | pass 1  | C2   | G0   | for G0-G3, | G2   | G4   | for G4-G7, | G6   | x r p q,  |
+  | FIFOs, | pins>|         |<pins | pins>| pass 2,    |<pins | pins>| pass 3,    |<pins | sequencer,|
+  | pass 0 |      |         |      |      | clock mux  |      |      | correlation|      | pass 4    |
+  +--------+------+---------+------+------+------------+------+------+------------+------+-----------+
   south: clock pins near the middle, resets, test
+
+The channels take their names from ``flow/plan.py``. The lanes themselves are not
+held to a channel. The placer puts the Gram store's registers for banks G0 to G3 in
+``lanes_low`` and those for G4 to G7 in ``lanes_high``, and spreads the three lanes'
+registers over both lanes channels, the capture channel and the rows south of the bank
+columns (run 015). Only the pass-through stages are held, each in a band of its channel.
 
 M1 to M4 are blocked over the banks and M5 and M7 run north-south, so M6 is the only
 layer that crosses a column east to west. The lanes reach the far four Gram banks over

@@ -13,12 +13,10 @@ stood between the scan mux and the registers, several of them padding to match t
 396 ps, and the run went on with them.
 
 Global routing left 9.1% of the die over what detailed routing can fill, up to 139%
-near (163, 86) um, and detailed routing stopped after seven rounds:
-
-::
-
-  [WARNING DRT-9910] 1313 violations are left after 7 rounds; this call does not close the route.
-  Violations left: 392 Lef58EolKeepOut on M6, 346 Short on M6, 134 Lef58EolKeepOut on M4, ...
+near (163, 86) um. Detailed routing stopped after seven rounds with 1,313 violations
+left, and the router warned that the route was not closed. Most of them were on M6 (392
+end-of-line keep-out violations and 346 shorts), and 134 more end-of-line keep-out
+violations were on M4.
 
 Every violation lay over the G2 to G5 double column between y = 90 and 125 um. Of the
 nets that crossed that column, 626 fed a scan input, most at the height of the

@@ -56,7 +56,8 @@ in ``func_b``, 5.7 ps apart, with 29.5 ps of skew); the SLVT share is 2.0%; the 
 passes through all 16 chains (24,148 flops, 28,140 bits checked); the four-state reset
 simulation passes on the routed netlist; the floorplan check passes on the final DEF; the
 routed netlist is proved equal to the RTL (47 s).
-14,802 hold buffers were added over the flow, most of them on the memories' inputs.
+The hold repairs inserted 14,802 hold buffers over the flow, most of them on the memories'
+inputs. Run 015's record counts the hold cells left in this final layout as 14,727.
 Not run on this layout: the sign-off's function checks, gate-level simulation, its
 equivalence and RTL checks, crossings, structure, DRC and LVS, which run 007 passed on the
 previous layout with the same RTL.

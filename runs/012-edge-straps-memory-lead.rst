@@ -60,3 +60,41 @@ layout passed grid, routing, parasitics, slack, power and electrical. ir failed 
 the two stale pending rows (nothing failed under them), and clocks was stopped unfinished.
 Setup at SS was +26.8 ps in ``func_a`` and ``func_b`` and +192.8 ps in ``shift``. Hold at FF
 was +9.4 ps in every mode, at ``u_pass.u_stage_2.out_data[47]/SI``.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 011
+     - Run 012
+   * - Static IR drop, VDD / VSS
+     - 3.22% (22.5 mV) / 3.60% (25.2 mV)
+     - 1.74% (12.2 mV) / 2.13% (14.9 mV)
+   * - Hold cells in the layout (on memory inputs)
+     - 14,727 (8,232)
+     - 9,646 (47)
+   * - Hold cells inserted at the tree stage
+     - 9,420
+     - 2,891
+   * - Placed cells (fill, taps and decaps aside), ``runs.csv``
+     - 138,291
+     - 133,230
+   * - Setup at SS, ``func_a`` and ``func_b`` / ``shift`` (ps)
+     - +25.4 / +209.3
+     - +26.8 / +192.8
+   * - Hold at FF, every mode (ps)
+     - +10.0
+     - +9.4
+
+The 14,727 hold cells of run 011 are those in its final layout, as run 015's table gives
+them. Run 011's own record counts the 14,802 that its hold repairs inserted over the flow.
+
+Not run on this layout: the clocks check, which was stopped unfinished, and every other
+sign-off check (placement, macros, sdc, constrained, exceptions, the function checks,
+equivalence, DRC and LVS). No result of the project's own checks (clock trees, scan shift,
+reset simulation, SLVT share, floorplan) is recorded for it. The drop at the row ends
+beside the register files was not examined, only that beside the bank columns (run 022's
+record gives the drop at the files).

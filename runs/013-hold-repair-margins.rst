@@ -2,11 +2,10 @@ Runs 013 and 014: hold repair without padding
 =============================================
 
 Run 013 (commit ``c207794``) is run 012 with the hold repair on global routes limited to
-the ends that miss its margin (``-hold_missed_only``, margin 10 ps). That repair then
-inserted 349 cells in place of 4,119. The repair on the routed design still padded 2,510
-ends that met its 5 ps margin "too narrowly for coupling and variation" and inserted 2,301
-cells in ``func_a``. The layout had 7,559 hold cells, and the sign-off read +8.6 ps of hold
-at FF, under the 10 ps that the closure keeps.
+the ends that miss its margin of 10 ps. That repair then inserted 349 cells in place of
+4,119. The repair on the routed design still padded 2,510 ends that met its 5 ps margin
+only narrowly, and inserted 2,301 cells in ``func_a``. The layout had 7,559 hold cells,
+and the sign-off read +8.6 ps of hold at FF, under the 10 ps that the closure keeps.
 
 Run 014 took the routed repair's hold margin up, from run 013's global routes:
 

@@ -4,7 +4,9 @@ Run 014: whole sign-off with the memory lead and the hold margin
 Commit ``2da895e``: runs 012 and 013 with the routed repair mending the hold ends under a
 margin of 14 ps (``runs/013-hold-repair-margins.rst``). Run 013's layout, rebuilt from its
 tree stage after a comment change, gave the same final DEF, and run 014 reran the repair
-and fill stages on it.
+and fill stages on it. The two static IR rows of ``signoff/pending``, stale since run 012,
+were taken out by commit ``35a9c88`` with the routed repair's margin, although the message
+of ``2da895e`` names their removal and that commit changes only the Makefile.
 ``make signoff SIGNOFF_RECORD=--record`` ran the whole sign-off (102 minutes at ``-j 4``):
 
 ::
@@ -35,3 +37,39 @@ memory taps moved the placement, and the latest register now sits behind
 C2/C3 column. Its input wire comes from ``clkbuf_leaf_7`` in the lanes_low channel. The
 leaf took 44 ps, and the gate, 12 to 16 um from its five registers, another 53 ps.
 Run 015 fixes this by ECO on the routed design.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Run 014
+   * - Sign-off verdict
+     - ir failed on the stale pending rows, in a partial run (run 013)
+     - SIGNOFF PASS, 28 passed
+   * - Hold cells in the layout
+     - 7,559 (run 013)
+     - 5,398
+   * - Hold at FF, every mode (ps)
+     - +8.6 (run 013)
+     - +11.2
+   * - Setup at SS, ``func_a`` and ``func_b`` (ps)
+     - +29.1 (run 013)
+     - +29.1
+   * - Static IR drop, VDD / VSS
+     - 1.74% / 2.13% (run 013)
+     - 1.74% / 2.13%
+   * - Sample-root skew at SS (ps)
+     - 29.5 (run 011)
+     - **66.3**, over the 60 ps target
+   * - ``core_clk`` insertion / skew at SS (ps)
+     - 344.6 / 53.4 (run 011)
+     - 358.8 / 53.6
+
+Not run: the SLVT share, the floorplan check on the final layout and the scripts' tests,
+which follow the clock-tree script in ``make signoff``. The hand-off views, the scan shift
+and the reset simulation ran before it, and their results are not recorded here. No
+clock-tree figure is recorded for runs 012 and 013, so the clock rows compare with run 011.

@@ -102,6 +102,9 @@ layout (run 015: ``signoff run`` with ``--record``; run 011: its layout and timi
      - 2.0%
      - 2.1%
 
+The hold cells are counted in each final layout. Run 011's record gives the 14,802 that its
+hold repairs inserted over the flow, 75 more than stand in its layout.
+
 Worst endpoints
 ---------------
 

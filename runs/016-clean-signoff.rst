@@ -43,3 +43,39 @@ scan shift, reset, clock tree, SLVT share, bumps and views).
 The lock check had nothing to judge, because the clone's parent folder holds no copy of the
 specification's lock. Run 015, on the same commit's locked files, passed it. The figures
 equal run 015's, so the README's table names both runs.
+
+Before and after
+----------------
+
+Run 015 built and judged the same commit's layout stage by stage. Run 016 did it with one
+command from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 015
+     - Run 016
+   * - Verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 27 passed, lock not applicable
+   * - Final DEF (md5)
+     - ``d859cab7``
+     - ``d859cab7``
+   * - Setup at SS / hold at FF (ps)
+     - +29.1 / +11.3
+     - +29.1 / +11.3
+   * - Cell area (um²) / power (mW)
+     - 20,509 / 173.8
+     - 20,509 / 173.8
+   * - Skew at SS, ``core_clk`` / sample root (ps)
+     - 53.5 / 44.7
+     - 53.5 / 44.7
+   * - Whole sign-off at ``-j 4`` (minutes)
+     - 105
+     - 103
+
+Not run: the lock check, as above, and the project's equivalence of the routed netlist to
+the RTL (``make equivalence``), which is not part of ``make signoff``. The release bars were
+not applied, so rebuilt, faults and record did not apply (run 018 applied them). Frozen,
+antenna and levels apply to this block under neither.

@@ -1,5 +1,5 @@
 Run 022: the release bars on main after the CI changes
-=====================================================
+======================================================
 
 Run 021 moved CI's route checks to the routed DEF before fill and made the sign-off
 configuration name its DEF through the variable ``layout``. The whole sign-off that it
@@ -71,6 +71,68 @@ Results
    * - ``make signoff`` from a clean checkout
      - 2 h 24 min
      - 4 h 21 min
+
+Static IR drop
+--------------
+
+The ir check passed at 1.74% on VDD and 2.13% on VSS, the figures of run 012. The sign-off
+names only the worst point of each rail:
+
+::
+
+  drop/VDD: 1.743 % (at most 3), 12.2 mV at clkbuf_0__028125_ (215.298, 128.79)
+  drop/VSS: 2.1336 % (at most 3), 14.9 mV at u_scalar.u_r_file.u_rf (283.684, 85.2)
+
+The voltage maps that the check wrote (``build/signoff/full/ir/VDD.voltage.csv`` and
+``VSS.voltage.csv``), taken in 25 um squares, give the worst regions of each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Region
+     - Worst drop (mV)
+     - At
+   * - VSS
+     - The four register files, east region
+     - 14.9, 14.9, 14.3, 13.8
+     - ``r``, ``p``, ``q`` and ``x`` files, at x = 283.7 um
+   * - VSS
+     - East region beside the ``q`` file
+     - 13.0
+     - ``_129210_`` (256.8, 128.5)
+   * - VSS
+     - Capture channel
+     - 12.7
+     - ``clkbuf_0__028204_`` (83.8, 95.0)
+   * - VSS
+     - ``lanes_low`` channel
+     - 12.1
+     - ``clkbuf_0__028180_`` (138.6, 128.5)
+   * - VDD
+     - ``lanes_high`` channel
+     - 12.2
+     - ``clkbuf_0__028125_`` (215.3, 128.8)
+   * - VDD
+     - ``lanes_high`` near its east edge, beside G6 and G7
+     - 10.6
+     - tap cell at (225.2, 128.8)
+   * - VDD
+     - ``lanes_low`` channel
+     - 10.4
+     - ``clkbuf_0__028173_`` (148.9, 128.8)
+   * - VDD
+     - The four register files
+     - 8.0 to 8.9
+     - ``p`` file highest
+
+Run 012's edge pairs include the row ends beside the register files (x = 276.4 and
+290.4 um), but its record examined the drop beside the bank columns only, and no later
+record examined the register files' strap ends. This run's maps give the figures there.
+The four files carry the four worst VSS points, cells in the port strip east of them
+reach 11.8 mV (``output18380`` at (300.8, 95.6)), and cells within 12 um west of them
+stay under 8 mV. That leaves 6 mV to the 21 mV limit. Why the files' pins sit so much
+higher than the banks' (3.4 to 4.5 mV on VSS) was not looked into.
 
 Not judged, and why
 -------------------
