@@ -22,12 +22,6 @@ write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
 
-# Give the cuts the platform's via resistances (setRC.tcl, V9 as V8). The kit's LEF has none, and
-# the extractor would take every via as a short.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
 # Extract and report the main mode
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $flow_dir/final.spef
