@@ -98,61 +98,87 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(FINAL_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Write each mode's constraints with the port budgets resolved on the routed layout, so that the
-# chip's timing needs no file but this one. Both corners are loaded, so that each budget's reference
-# register is the one nearest the mean clock arrival at SS and at FF.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_NETLIST) $(FINAL_SPEF) flow/handoff_sdc.tcl $(wildcard constraints/*)
-	@mkdir -p $(@D) $(VIEWS_DIR)/logs
-	@echo "views: hand-off constraints of $*"
-	@VIEWS_MODE=$* VIEWS_SDC=constraints/$(DESIGN_TOP)_$*.sdc VIEWS_OUT=$@ \
-	    VIEWS_SLOW_LIBS="$(CORNER_LIBS_slow)" VIEWS_FAST_LIBS="$(CORNER_LIBS_fast)" \
-	    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_SPEF=$(FINAL_SPEF) VIEWS_TOP=$(DESIGN_TOP) \
-	    sta -no_splash -threads $(VIEWS_THREADS) -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/logs/handoff_$*.log; exit 1; }
-	@grep "^handoff:" $(VIEWS_DIR)/logs/handoff_$*.log
-
-# Port slack in one mode, at one corner or at both in one session
-port_slack = VIEWS_MODE=$(1) VIEWS_CORNERS="$(2)" VIEWS_SDC=$(3) VIEWS_REPORT=$(4) \
-    VIEWS_LIBS_slow="$(CORNER_LIBS_slow)" VIEWS_LIBS_typical="$(CORNER_LIBS_typical)" VIEWS_LIBS_fast="$(CORNER_LIBS_fast)" \
-    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_SPEF=$(FINAL_SPEF) VIEWS_TOP=$(DESIGN_TOP) \
-    sta -no_splash -threads $(VIEWS_THREADS) -exit flow/port_slack.tcl > $(4:.txt=.log) 2>&1 \
-    || { tail -20 $(4:.txt=.log); exit 1; }
-
-# Read the project's SDC and the hand-off SDC each in a session with both corners, so that both
-# choose the same reference registers and every port's slack must come out equal
-SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc_check
-SDC_CHECK_REPORTS = $(foreach mode,$(MODEL_MODES),$(SDC_CHECK_DIR)/$(mode)_project.txt $(SDC_CHECK_DIR)/$(mode)_handoff.txt)
-
-$(SDC_CHECK_DIR)/%_project.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/port_slack.tcl $(wildcard constraints/*)
-	@mkdir -p $(@D)
-	@echo "views: port slack of $* with the project's SDC"
-	@$(call port_slack,$*,slow fast,constraints/$(DESIGN_TOP)_$*.sdc,$@)
-
-$(SDC_CHECK_DIR)/%_handoff.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/port_slack.tcl $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc
-	@mkdir -p $(@D)
-	@echo "views: port slack of $* with the hand-off SDC"
-	@$(call port_slack,$*,slow fast,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.sdc,$@)
-
-# Hold each hand-off SDC to plain SDC, and to the project's port slack in every mode
-$(SDC_CHECK_DIR)/summary.txt: scripts/check_handoff_sdc.py $(HANDOFF_SDCS) $(SDC_CHECK_REPORTS)
-	python3 scripts/check_handoff_sdc.py $(addprefix --sdc ,$(HANDOFF_SDCS)) \
-	    $(foreach mode,$(MODEL_MODES),--compare $(SDC_CHECK_DIR)/$(mode)_project.txt $(SDC_CHECK_DIR)/$(mode)_handoff.txt) \
-	    --out $@
-
-handoff-sdc-check: $(SDC_CHECK_DIR)/summary.txt
-
-# Port slack at SS and at FF, one corner a session, for the port-budget tables of the integration notes
-PORT_BUDGET_DIR = $(VIEWS_DIR)/port_budgets
+# Port slack at SS and at FF, one corner a session, for the port-budget tables of the integration
+# notes, the hand-off SDCs' reference registers and their check. The layout is read from the final
+# DEF and extracted as the sign-off extracts it, because the flow's own SPEF has no via resistance
+# and moves the port slacks by up to 12 ps.
+PORT_BUDGET_DIR ?= $(VIEWS_DIR)/port_budgets
 PORT_BUDGET_CORNERS ?= slow fast
 PORT_BUDGET_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/$(mode)_$(corner).txt))
+PORT_DB = $(PORT_BUDGET_DIR)/final.odb
+PORT_SPEF = $(PORT_BUDGET_DIR)/final.spef
+PORT_LIB_DIR = $(PORT_BUDGET_DIR)/liberty
+port_libs = $(foreach lib,$(CORNER_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(PORT_LIB_DIR)/$(notdir $(lib)),$(lib)))
 
-$(PORT_BUDGET_DIR)/%.txt: $(FINAL_NETLIST) $(FINAL_SPEF) flow/port_slack.tcl $(wildcard constraints/*)
+# Copy the sequential cells' views without the condition on the clock gates' falling arc. In shift,
+# where scan_en holds every gate's SE high, the timer otherwise passes no clock edge through the
+# gates and leaves the registers behind them untimed, which the sign-off times.
+$(PORT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+$(PORT_SPEF): $(FINAL_DEF) flow/port_slack_extract.tcl
+	@mkdir -p $(@D)
+	@echo "views: extracting $(notdir $(FINAL_DEF)) for the port slack"
+	@VIEWS_LEFS="$(LEFS)" VIEWS_DEF=$(FINAL_DEF) VIEWS_DB=$(PORT_DB) VIEWS_OUT=$@ VIEWS_THREADS=$(VIEWS_THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/port_slack_extract.tcl \
+	    > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	@grep "^port slack:" $(@D)/extract.log
+
+# Port slack in one mode at one corner
+port_slack = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(3) VIEWS_REPORT=$(4) VIEWS_LIBS="$(call port_libs,$(2))" \
+    VIEWS_DB=$(PORT_DB) VIEWS_SPEF=$(PORT_SPEF) \
+    openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/port_slack.tcl > $(4:.txt=.log) 2>&1 \
+    || { tail -20 $(4:.txt=.log); exit 1; }
+
+$(PORT_BUDGET_DIR)/%.txt: $(PORT_SPEF) flow/port_slack.tcl $(wildcard constraints/*) \
+        $(filter $(PORT_LIB_DIR)/%,$(foreach corner,$(PORT_BUDGET_CORNERS),$(call port_libs,$(corner))))
 	@echo "views: port slack of $(call stem_mode,$*) at $(call stem_corner,$*)"
 	@$(call port_slack,$(call stem_mode,$*),$(call stem_corner,$*),constraints/$(DESIGN_TOP)_$(call stem_mode,$*).sdc,$@)
+	@grep "^port slack:.*ports" $(@:.txt=.log)
 
 port-budgets: scripts/check_handoff_sdc.py $(PORT_BUDGET_REPORTS)
 	python3 scripts/check_handoff_sdc.py --table $(PORT_BUDGET_REPORTS) --out $(VIEWS_DIR)/port_budgets.txt
+
+# Write each mode's constraints with the port budgets resolved on the routed layout, so that the
+# chip's timing needs no file but this one. Each budget counts from the register nearest the mean
+# clock arrival at SS and at FF, from the port-slack reports of that mode.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(PORT_SPEF) flow/handoff_sdc.tcl $(wildcard constraints/*) \
+        $(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/%_$(corner).txt)
+	@mkdir -p $(@D) $(VIEWS_DIR)/logs
+	@echo "views: hand-off constraints of $*"
+	@VIEWS_MODE=$* VIEWS_SDC=constraints/$(DESIGN_TOP)_$*.sdc VIEWS_OUT=$@ VIEWS_LIBS="$(CORNER_LIBS_slow)" VIEWS_DB=$(PORT_DB) \
+	    VIEWS_REPORTS="$(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/$*_$(corner).txt)" \
+	    openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/handoff_$*.log; exit 1; }
+	@grep "^handoff:" $(VIEWS_DIR)/logs/handoff_$*.log
+
+# Read each hand-off SDC with the routed design, one corner a session, and compare every port's
+# slack with the project's SDC at the same corner. The project's SDC counts from the register
+# nearest the mean at that corner alone and the hand-off SDC from one register for both corners.
+# The timer counts a budget from the register's own early or late arrival, not from their midpoint,
+# so two registers equally near the mean can move a port by half the difference of their early to
+# late spreads, up to 2.5 ps on this layout (run 025). The tolerance allows that and little more.
+SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc_check
+SDC_CHECK_TOLERANCE ?= 3.0
+SDC_CHECK_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),$(SDC_CHECK_DIR)/$(mode)_$(corner)_handoff.txt))
+
+define handoff_check_rule
+$(SDC_CHECK_DIR)/%_$(1)_handoff.txt: $(PORT_SPEF) flow/port_slack.tcl $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc \
+        $(filter $(PORT_LIB_DIR)/%,$(call port_libs,$(1)))
+	@mkdir -p $$(@D)
+	@echo "views: port slack of $$* at $(1) with the hand-off SDC"
+	@$$(call port_slack,$$*,$(1),$(HANDOFF_DIR)/$(DESIGN_TOP)_$$*.sdc,$$@)
+endef
+$(foreach corner,$(PORT_BUDGET_CORNERS),$(eval $(call handoff_check_rule,$(corner))))
+
+# Hold each hand-off SDC to plain SDC, and to the project's port slack in every mode and corner
+$(SDC_CHECK_DIR)/summary.txt: scripts/check_handoff_sdc.py $(HANDOFF_SDCS) $(PORT_BUDGET_REPORTS) $(SDC_CHECK_REPORTS)
+	python3 scripts/check_handoff_sdc.py $(addprefix --sdc ,$(HANDOFF_SDCS)) --tolerance $(SDC_CHECK_TOLERANCE) \
+	    $(foreach report,$(SDC_CHECK_REPORTS),--compare $(PORT_BUDGET_DIR)/$(notdir $(report:_handoff.txt=.txt)) $(report)) \
+	    --out $@
+
+handoff-sdc-check: $(SDC_CHECK_DIR)/summary.txt
 
 views: $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) \
         $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDCS) $(SDC_CHECK_DIR)/summary.txt

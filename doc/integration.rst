@@ -98,60 +98,79 @@ is registered next to its pin.
 Reference point
 ~~~~~~~~~~~~~~~
 
-The hand-off SDC names the reference point of each clock as one register whose clock
-arrives nearest the mean of its domain at both SS and FF (``-reference_pin``), so the
-budgets move with the block's insertion at every corner. The table gives the figures of
-run 015 (commit ``9dc0641``). The mean over all registers of the domain is what the SDC counts
-from. The mean over the port registers alone is sign-off's figure, and the insertion is the
-latest arrival with the 5% late derate, from ``make clock-tree``.
+Every budget counts from the mean clock arrival at the port registers. In these notes that
+is the mean over every edge-triggered register of the port's clock domain (memories and
+clock gates left out) of the clock's arrival midway between its early and late arrival,
+with the 5% derates, at one corner. The port registers stand in the same tree, and the
+SDC's helper and the sign-off both count from this mean, so the budgets move with the
+block's insertion at every corner. The port registers themselves (310 on ``core_clk``, 572
+on ``smp_clk`` and 913 on ``scan_clk`` in shift) lie within 9.7, 10.9 and 29.9 ps of it at
+every corner (the sign-off's port skew items, run 022 on the same layout).
 
-.. list-table:: Clock arrival at SS / FF in ps (run 015, commit 9dc0641)
+The hand-off SDC names one register of each clock as ``-reference_pin``, the one whose
+arrival is nearest the mean at SS and at FF together. The sign-off and the project's own
+SDC take the register nearest the mean at the one corner they time. The table gives the
+means and the hand-off registers' offsets from them, from ``make port-budgets`` on the
+layout of run 015 (final DEF md5 ``d859cab7d638c239e289b4f23cb2aa60``) in run 025, and
+the insertion (the latest arrival, with the 5% late derate) from ``make clock-tree`` in
+run 015.
+
+.. list-table:: Clock arrival at SS / FF in ps (run 025, layout of run 015)
    :header-rows: 1
 
    * - Clock
      - Mode
-     - Mean of all registers
-     - Mean of the port registers (sign-off)
-     - Insertion
+     - Mean (reference point)
+     - Hand-off register's offset
+     - Insertion (run 015)
    * - ``core_clk``
      - func_a
-     - 302.4 / 197.5
      - 302.8 / 198.7
+     - +0.00 / -0.03
      - 358.8 / 234.7
    * - ``core_clk``
      - func_b
-     - 302.4 / 197.5
      - 302.8 / 198.7
+     - +0.00 / -0.03
      - 358.8 / 234.7
    * - ``smp_clk``
      - func_a
-     - 331.5 / 210.1
-     - 330.8 / 210.6
+     - 330.9 / 210.6
+     - -0.09 / -0.10
      - 391.6 / 252.6
    * - ``smp_clk``
      - func_b
-     - 332.1 / 210.6
      - 331.4 / 211.1
+     - -0.08 / -0.10
      - 391.4 / 252.6
    * - ``scan_clk``
      - shift
-     - 352.3 / 219.6
      - 347.9 / 216.1
+     - +0.13 / -0.13
      - not reported
 
-The insertion of ``scan_clk`` is not reported by ``make clock-tree``. Sign-off reads one
-corner a session and takes the register nearest the mean at that corner, so its port slack
-can differ from that of the hand-off SDC by about 1 ps. In ``func_a`` at SS, the one case
-compared, the largest difference over all ports is 1.1 ps (run 015).
+``make clock-tree`` gives higher means (326.9 ps on ``core_clk`` and 360.2 ps on the sample
+root at SS, run 015) because it averages each register's latest arrival with the 5% late
+derate, where the reference point lies midway between the earliest and the latest arrival.
+The insertion of ``scan_clk`` is not reported by ``make clock-tree``.
+
+The sign-off and the hand-off SDC count from different registers, so their port slacks can
+differ. The timer counts a budget from the reference register's own early or late arrival,
+not from their midpoint, so two registers equally near the mean can move a port by half the
+difference of their early-to-late spreads. Over every port, mode and corner the largest
+difference is 2.5 ps, in shift at SS, and 1.9 ps in ``func_a`` and ``func_b`` (run 025,
+``make handoff-sdc-check``), although the hand-off registers lie within 0.13 ps of the mean.
 
 Block's use of its share
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst setup slack left on each interface, from sessions of ``sta``
-with the routed netlist and its SPEF and the project's SDC, one corner a session
-(``make port-budgets``). The block uses its share less this slack.
+The table gives the worst setup slack left on each interface, from ``make port-budgets``:
+one OpenROAD session a mode and corner, on the final layout extracted as the sign-off
+extracts it, with the project's SDC and the sign-off's analysis settings. The block uses
+its share less this slack. In shift the row gives the worst over every data port and the
+test ports.
 
-.. list-table:: Worst setup slack in ps (run 015, commit 9dc0641)
+.. list-table:: Worst setup slack in ps (run 025, layout of run 015)
    :header-rows: 1
 
    * - Interface
@@ -164,66 +183,66 @@ with the routed netlist and its SPEF and the project's SDC, one corner a session
    * - Reference
      - A
      - 576 ps
-     - 108.5
-     - 343.2
-     - 198.1
-     - 355.9
+     - 118.4
+     - 347.1
+     - 210.6
+     - 362.9
    * - Reference
      - B
      - 1,153 ps
-     - 685.0
-     - 919.8
-     - 774.6
-     - 932.5
+     - 694.9
+     - 923.6
+     - 787.1
+     - 939.4
    * - Observation
      - A
      - 476 ps
-     - 164.3
-     - 335.1
-     - 208.0
-     - 318.1
+     - 163.2
+     - 334.3
+     - 213.6
+     - 320.6
    * - Observation
      - B
      - 953 ps
-     - 640.8
-     - 811.6
-     - 684.5
-     - 794.6
+     - 639.7
+     - 810.8
+     - 690.0
+     - 797.1
    * - Coefficients
      - A
      - 395 ps
-     - 60.5
-     - 212.7
-     - 68.7
-     - 220.8
+     - 61.1
+     - 213.4
+     - 78.8
+     - 225.1
    * - Coefficients
      - B
      - 395 ps
-     - 60.5
-     - 212.7
-     - 68.7
-     - 220.8
+     - 61.1
+     - 213.4
+     - 78.8
+     - 225.1
    * - Configuration
      - A
      - 355 ps
-     - 33.7
-     - 173.6
-     - 71.7
-     - 209.2
+     - 29.3
+     - 171.2
+     - 60.6
+     - 202.1
    * - Configuration
      - B
      - 355 ps
-     - 33.7
-     - 173.6
-     - 71.7
-     - 209.2
+     - 29.3
+     - 171.2
+     - 60.6
+     - 202.1
    * - Every data port and test
      - shift
      - 6,700 ps
-     - 6,163.6
-     - 6,436.6
-     - 6,248.3
-     - 6,482.5
+     - 6,161.9
+     - 6,434.7
+     - 6,107.1
+     - 6,393.6
 
 Hold
 ~~~~
@@ -232,9 +251,9 @@ On an input, your data must not change before the reference point, at any corner
 minimum input delay of 0). On an output, the hold requirement of your capturing register,
 counted from the reference point, must be at most 0 ps (a minimum output delay of 0). The
 hold uncertainty is 8 ps. The table gives the block's worst hold slack against those bounds
-(run 015, commit ``9dc0641``), which is margin beyond them and not part of the budget.
+(run 025, layout of run 015), which is margin beyond them and not part of the budget.
 
-.. list-table:: Worst hold slack in ps (run 015, commit 9dc0641)
+.. list-table:: Worst hold slack in ps (run 025, layout of run 015)
    :header-rows: 1
 
    * - Interface
@@ -245,58 +264,58 @@ hold uncertainty is 8 ps. The table gives the block's worst hold slack against t
      - Outputs at FF
    * - Reference
      - A
-     - 78.1
-     - 31.2
-     - 170.2
-     - 83.1
+     - 75.0
+     - 29.4
+     - 166.9
+     - 81.7
    * - Reference
      - B
-     - 78.1
-     - 31.2
-     - 170.2
-     - 83.1
+     - 75.0
+     - 29.4
+     - 166.9
+     - 81.7
    * - Observation
      - A
-     - 96.7
-     - 28.5
-     - 171.4
-     - 94.3
+     - 93.7
+     - 27.1
+     - 166.4
+     - 91.8
    * - Observation
      - B
-     - 96.7
-     - 28.5
-     - 171.4
-     - 94.3
+     - 93.7
+     - 27.1
+     - 166.4
+     - 91.8
    * - Coefficients
      - A
-     - 59.5
-     - 23.3
-     - 105.6
-     - 50.3
+     - 58.0
+     - 23.5
+     - 105.0
+     - 49.2
    * - Coefficients
      - B
-     - 59.5
-     - 23.3
-     - 105.6
-     - 50.3
+     - 58.0
+     - 23.5
+     - 105.0
+     - 49.2
    * - Configuration
      - A
-     - 35.8
-     - 19.7
-     - 173.2
-     - 92.5
+     - 32.3
+     - 15.4
+     - 179.7
+     - 95.6
    * - Configuration
      - B
-     - 35.8
-     - 19.7
-     - 173.2
-     - 92.5
+     - 32.3
+     - 15.4
+     - 179.7
+     - 95.6
    * - Every data port and test
      - shift
-     - 28.6
-     - 17.2
-     - 107.1
-     - 49.6
+     - 24.0
+     - 11.3
+     - 108.0
+     - 51.0
 
 Sample clock insertion in modes A and B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,21 +394,25 @@ a note that names its generator, and a new build must equal them.
 Constraints
 ~~~~~~~~~~~
 
-Each hand-off SDC stands alone. It is written from the mode's SDC in ``constraints/`` in a
-session with the routed layout at SS and FF (``flow/handoff_sdc.tcl``), with every port
-budget resolved to a plain ``set_input_delay`` or ``set_output_delay`` on the reference
-register, for example::
+Each hand-off SDC stands alone. It is written from the mode's SDC in ``constraints/``
+(``flow/handoff_sdc.tcl``), with every port budget resolved to a plain ``set_input_delay``
+or ``set_output_delay`` on the reference register, for example::
 
-   set_input_delay -clock smp_clk -reference_pin [get_pins {u_pass.u_stage_1.skid_data[6]$_DFFE_PP_/CLK}] -max 410 [get_ports {s_ref_tdata[*] s_ref_tvalid m_ref_tready}]
+   set_input_delay -clock smp_clk -reference_pin [get_pins {u_pass.u_stage_1.skid_data[58]$_DFFE_PP_/CLK}] -max 410 [get_ports {s_ref_tdata[*] s_ref_tvalid m_ref_tready}]
 
 It holds SDC commands and comments only, with the written reason of every exception, and
 sources no file, so your timing host needs nothing else. Its times are in ps and its loads
 in fF, as in the kit's Liberty. The sample root is the generated clock ``smp_clk`` on the
 output of the mux's OR gate (``u_clk.u_smp_mux.u_or/Y``), with ``smp_a_clk`` or
-``smp_b_clk`` as its master by mode. ``make views`` reads each hand-off SDC and the
-project's SDC with the routed design in sessions with both corners, which choose the same
-reference registers, and fails unless every port has the same worst setup and hold slack
-(``scripts/check_handoff_sdc.py``).
+``smp_b_clk`` as its master by mode. Read the hand-off SDC with one corner loaded in each
+session of your timer. With several corners in one session, the latency of ``smp_clk``
+mixes them, and the budgets of the sample interfaces then count from the wrong arrival.
+
+The reference register of each clock is the one nearest the reference point at SS and at
+FF together, taken from the port-slack sessions of ``make port-budgets``, which load one
+corner each. ``make views`` then reads each hand-off SDC with the routed layout, one corner
+a session, and fails unless every port's worst setup and hold slack is within 3.0 ps of
+the slack with the project's SDC at the same corner (``scripts/check_handoff_sdc.py``).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -413,8 +436,8 @@ no hold arc. The model writer turns the block's bound on the reset paths
 (``set_max_delay 851 -ignore_clock_latency`` from each reset pin) into an ordinary setup
 check against the clock edge, whose value includes the block's clock insertion (-232 ps
 for ``core_rst_n`` against ``core_clk`` at SS in ``func_a``, at the smallest slews). That
-check is not the bound. Inside the block the bound leaves 809 ps of slack on
-``core_rst_n`` and 732 ps on ``smp_rst_n`` at SS (run 015, commit ``9dc0641``), so you
+check is not the bound. Inside the block the bound leaves 810 ps of slack on
+``core_rst_n`` and 736 ps on ``smp_rst_n`` at SS (run 025, layout of run 015), so you
 must bound each reset net from its source to the block's pin yourself, with
 ``set_max_delay -ignore_clock_latency`` of at most those figures and
 ``set_false_path -hold``, and keep the models' setup arcs on the reset pins out of that

@@ -5,20 +5,55 @@ set top_sdc [file normalize $::env(VIEWS_SDC)]
 set constraints_folder [file dirname $top_sdc]
 set out $::env(VIEWS_OUT)
 
-# Read the slow and fast corners, the netlist and its parasitics
-define_corners slow fast
-foreach lib $::env(VIEWS_SLOW_LIBS) {
-    read_liberty -corner slow $lib
+# Read the slow corner's cells and the layout. No parasitics are needed, since the reference
+# registers come from the port-slack reports and nothing is timed here.
+foreach lib $::env(VIEWS_LIBS) {
+    read_liberty $lib
 }
-foreach lib $::env(VIEWS_FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
-read_verilog $::env(VIEWS_NETLIST)
-link_design $::env(VIEWS_TOP)
-read_spef -corner slow $::env(VIEWS_SPEF)
-read_spef -corner fast $::env(VIEWS_SPEF)
+read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
-puts "handoff: $mode on [file tail $::env(VIEWS_NETLIST)] and [file tail $::env(VIEWS_SPEF)], corners slow and fast"
+puts "handoff: $mode on [file tail $::env(VIEWS_DB)], references from [join [lmap report $::env(VIEWS_REPORTS) {file tail $report}] " and "]"
+
+# Read each corner's mean clock arrival and the arrival of every candidate register. The reports come
+# from sessions of one corner each, because with both corners loaded the generated sample root's
+# latency mixes them.
+set means {}
+set arrivals {}
+foreach report $::env(VIEWS_REPORTS) {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^mode (\S+) corner (\S+) } $line -> report_mode corner] && $report_mode ne $mode} {
+            error "handoff: $report is of $report_mode, not $mode"
+        } elseif {[regexp {^reference (\S+) \S+ \S+ mean (\S+)$} $line -> clock mean]} {
+            dict set means $clock $corner $mean
+        } elseif {[regexp {^register (\S+) (\S+) (\S+)$} $line -> clock pin arrival]} {
+            dict set arrivals $clock $pin $corner $arrival
+        }
+    }
+    close $file
+}
+
+# Choose the register nearest the mean at every corner, as the helper does with all corners loaded
+proc reference_register {clock} {
+    global means arrivals
+    if {![dict exists $means $clock] || ![dict exists $arrivals $clock]} {
+        error "handoff: the port-slack reports give $clock no reference register"
+    }
+    set corners [dict get $means $clock]
+    set ranked {}
+    dict for {pin by_corner} [dict get $arrivals $clock] {
+        if {[dict size $by_corner] != [dict size $corners]} {
+            continue
+        }
+        set offsets [lmap {corner mean} $corners {expr {[dict get $by_corner $corner] - $mean}}]
+        lappend ranked [list [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] $pin $offsets]
+    }
+    if {![llength $ranked]} {
+        error "handoff: no register of $clock is measured at every corner"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pin offsets
+    return [list $pin [dict keys $corners] $offsets]
+}
 
 # Each variable of the project's SDC as plain SDC text, and the lines of the paragraph being read
 set plain_text {}
@@ -93,14 +128,14 @@ proc expand {path} {
             }
         } elseif {[regexp {^set\s+(\w+)\s+(.*)$} $text -> name value]} {
             if {[regexp {^\[at_mean_arrival\s+(\w+)\]$} $value -> clock]} {
-                set words [uplevel #0 [list at_mean_arrival $clock]]
-                if {[lsearch -exact $words -reference_pin] < 0} {
-                    error "handoff: $where gives $clock no reference register"
+                lassign [reference_register $clock] pin corners offsets
+                if {![llength [get_pins -quiet $pin]]} {
+                    error "handoff: $where names $pin, which the layout does not hold"
                 }
-                set pin [get_full_name [lindex $words [lsearch -exact $words -reference_pin]+1]]
                 dict set plain_text $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
-                dict set references $clock $pin
-                lappend paragraph [list reference "# $clock: $pin, nearest the mean at SS and FF"]
+                set apart [join [lmap corner $corners offset $offsets {format "%+.2f ps at %s" $offset $corner}] ", "]
+                dict set references $clock "$pin, $apart"
+                lappend paragraph [list reference "# $clock: $pin, nearest the mean clock arrival at every corner ($apart)"]
             } elseif {[string first {[info script]} $value] >= 0} {
                 set previous [info script]
                 info script $path

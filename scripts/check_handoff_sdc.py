@@ -105,6 +105,8 @@ def read_slack(path):
             header = (fields[1], fields[3])
         elif fields[0] == "reference" and len(fields) == 6:
             references[(fields[1], fields[2])] = (fields[3], float(fields[5]))
+        elif fields[0] == "register" and len(fields) == 4:
+            continue
         elif fields[0] == "port" and len(fields) == 5:
             ports[fields[1]] = (fields[2], slack(fields[3], path, number), slack(fields[4], path, number))
         elif fields == ["end"]:
@@ -173,6 +175,7 @@ def compare(project_path, handoff_path, tolerance, lines):
     if set(project) != set(handoff):
         fail(f"{mode} {corner}: ports differ, {sorted(set(project) ^ set(handoff))[:5]}")
     misses = []
+    largest = 0.0
     for port in sorted(project):
         for index, kind in ((1, "setup"), (2, "hold")):
             old = project[port][index]
@@ -180,6 +183,7 @@ def compare(project_path, handoff_path, tolerance, lines):
             if isinstance(old, str) or isinstance(new, str) or math.isinf(old) or math.isinf(new):
                 same = old == new
             else:
+                largest = max(largest, abs(old - new))
                 same = abs(old - new) <= tolerance
             if not same:
                 misses.append(f"{port} {kind} {show(old)} with the project's SDC, {show(new)} with the hand-off's")
@@ -188,7 +192,8 @@ def compare(project_path, handoff_path, tolerance, lines):
     if misses:
         fail(f"{mode} {corner}: {len(misses)} port slacks differ by more than {tolerance} ps")
     table(project_header, references, project, lines, handoff)
-    print(f"handoff sdc: {mode} {corner}, {len(project)} ports, setup and hold equal within {tolerance} ps")
+    print(f"handoff sdc: {mode} {corner}, {len(project)} ports, setup and hold within {tolerance} ps "
+          f"(largest difference {largest:.2f} ps)")
 
 
 def main():

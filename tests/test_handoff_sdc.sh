@@ -4,7 +4,9 @@ cd "$(dirname "$0")/.." || exit 1
 views=${VIEWS_DIR:-build/views}
 work=$views/tests/handoff_sdc
 sdc=$views/handoff/dpd_estimator_func_a.sdc
-project=$views/sdc_check/func_a_project.txt
+project=$views/port_budgets/func_a_slow.txt
+handoff=$views/sdc_check/func_a_slow_handoff.txt
+tolerance=${SDC_CHECK_TOLERANCE:-3.0}
 passed=0
 failed=0
 
@@ -24,7 +26,7 @@ expect() {
 }
 
 echo "test: the built hand-off SDC of func_a stands alone and times the ports as the project's SDC"
-output=$(python3 scripts/check_handoff_sdc.py --sdc "$sdc" --compare "$project" $views/sdc_check/func_a_handoff.txt 2>&1)
+output=$(python3 scripts/check_handoff_sdc.py --sdc "$sdc" --tolerance "$tolerance" --compare "$project" "$handoff" 2>&1)
 status=$?
 echo "$output"
 expect pass $status ""
@@ -38,16 +40,16 @@ status=$?
 echo "$output"
 expect fail $status "sources another file"
 
-echo "test: a copy with one budget changed, read with the routed design at SS and FF"
+echo "test: a copy with one budget changed, read with the routed design at SS"
 sed -f tests/cases/views/handoff_budget.sed "$sdc" > $work/budget/handoff/dpd_estimator_func_a.sdc
 if cmp -s "$sdc" $work/budget/handoff/dpd_estimator_func_a.sdc; then
     echo "test: the budget edit changed nothing in $sdc"
     failed=$((failed + 1))
 else
-    ${MAKE:-make} -s $work/budget/sdc_check/func_a_handoff.txt VIEWS_DIR=$views \
+    ${MAKE:-make} -s $work/budget/sdc_check/func_a_slow_handoff.txt VIEWS_DIR=$views \
         HANDOFF_DIR=$work/budget/handoff SDC_CHECK_DIR=$work/budget/sdc_check
     output=$(python3 scripts/check_handoff_sdc.py --sdc $work/budget/handoff/dpd_estimator_func_a.sdc \
-        --compare "$project" $work/budget/sdc_check/func_a_handoff.txt 2>&1)
+        --tolerance "$tolerance" --compare "$project" $work/budget/sdc_check/func_a_slow_handoff.txt 2>&1)
     status=$?
     echo "$output"
     expect fail $status "port slacks differ"
