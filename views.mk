@@ -12,8 +12,20 @@ HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
 FINAL_DB ?= $(abspath $(FLOW_DIR)/final.odb)
 FINAL_DEF ?= $(abspath $(FLOW_DIR)/final.def)
 FINAL_NETLIST ?= $(abspath $(FLOW_DIR)/final.v)
-FINAL_SPEF ?= $(abspath $(FLOW_DIR)/final.spef)
+EXTRACTED_DB := $(abspath $(FLOW_DIR)/final_extracted.odb)
+EXTRACTED_SPEF := $(abspath $(FLOW_DIR)/final_extracted.spef)
+FINAL_SPEF ?= $(EXTRACTED_SPEF)
 FINAL_GDS ?= $(abspath $(FLOW_DIR)/$(DESIGN_TOP).gds)
+
+# Extract the final layout as the sign-off does, with the kit's via resistances, for the clock-tree
+# check, the timing models, the hand-off SPEF and the port slack. The layout tool's own SPEF
+# (final.spef) takes every via as a short.
+$(EXTRACTED_SPEF): $(FINAL_DEF) flow/extract.tcl
+	@echo "views: extracting $(notdir $(FINAL_DEF))"
+	@VIEWS_LEFS="$(LEFS)" VIEWS_DEF=$(FINAL_DEF) VIEWS_DB=$(EXTRACTED_DB) VIEWS_OUT=$@ VIEWS_THREADS=$(VIEWS_THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/extract.tcl \
+	    > $(@:.spef=.log) 2>&1 || { tail -20 $(@:.spef=.log); exit 1; }
+	@grep "^extract:" $(@:.spef=.log)
 
 # Cell views by corner. The memories have typical views only, which every corner reads.
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS) $(CLOCK_SLOW_LIBS))
@@ -99,14 +111,12 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(FINAL_SPEF)
 	cp $< $@
 
 # Port slack at SS and at FF, one corner a session, for the port-budget tables of the integration
-# notes, the hand-off SDCs' reference registers and their check. The layout is read from the final
-# DEF and extracted as the sign-off extracts it, because the flow's own SPEF has no via resistance
-# and moves the port slacks by up to 12 ps.
+# notes, the hand-off SDCs' reference registers and their check, on the extracted layout.
 PORT_BUDGET_DIR ?= $(VIEWS_DIR)/port_budgets
 PORT_BUDGET_CORNERS ?= slow fast
 PORT_BUDGET_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/$(mode)_$(corner).txt))
-PORT_DB = $(PORT_BUDGET_DIR)/final.odb
-PORT_SPEF = $(PORT_BUDGET_DIR)/final.spef
+PORT_DB = $(EXTRACTED_DB)
+PORT_SPEF = $(EXTRACTED_SPEF)
 PORT_LIB_DIR = $(PORT_BUDGET_DIR)/liberty
 port_libs = $(foreach lib,$(CORNER_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(PORT_LIB_DIR)/$(notdir $(lib)),$(lib)))
 
@@ -116,14 +126,6 @@ port_libs = $(foreach lib,$(CORNER_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(
 $(PORT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
-
-$(PORT_SPEF): $(FINAL_DEF) flow/port_slack_extract.tcl
-	@mkdir -p $(@D)
-	@echo "views: extracting $(notdir $(FINAL_DEF)) for the port slack"
-	@VIEWS_LEFS="$(LEFS)" VIEWS_DEF=$(FINAL_DEF) VIEWS_DB=$(PORT_DB) VIEWS_OUT=$@ VIEWS_THREADS=$(VIEWS_THREADS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/port_slack_extract.tcl \
-	    > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
-	@grep "^port slack:" $(@D)/extract.log
 
 # Port slack in one mode at one corner
 port_slack = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(3) VIEWS_REPORT=$(4) VIEWS_LIBS="$(call port_libs,$(2))" \

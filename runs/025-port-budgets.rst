@@ -65,9 +65,9 @@ Fix
 ---
 
 The port-slack sessions now time the layout as the sign-off does, one corner a session
-(``views.mk``, ``flow/port_slack.tcl``, ``flow/port_slack_extract.tcl``):
+(``views.mk``, ``flow/port_slack.tcl``, ``flow/extract.tcl`` (named ``flow/port_slack_extract.tcl`` when this run was made)):
 
-- ``flow/port_slack_extract.tcl`` reads the final DEF in OpenROAD, writes the layout
+- ``flow/extract.tcl`` (named ``flow/port_slack_extract.tcl`` when this run was made) reads the final DEF in OpenROAD, writes the layout
   database, gives the cuts the kit's via resistances and extracts the SPEF with the kit's
   rules, into ``VIEWS_DIR/port_budgets``. Its SPEF equals the sign-off's
   ``parasitics/SS.spef`` of run 022 but for the date line.
