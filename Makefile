@@ -4,6 +4,7 @@ include flow.mk
 include model.mk
 include sim.mk
 include views.mk
+include reports.mk
 include switch_over.mk
 include formal.mk
 
