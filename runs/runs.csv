@@ -26,3 +26,5 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 021,2026-12-24,4bfdd4a,3,make ci with the route checks on the unfilled routed DEF on a clean clone (pass in 2582 s),128987,20509,29.1,,11.3,,0,021-ci-time.rst
 022,2026-12-24,0cc1e69,3,make signoff with --release from a clean checkout of main (SIGNOFF PASS; lock not applicable in the clone; project checks pass),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,022-release-bars-main.rst
 023,2026-12-24,d212a32,3,make ci with the FIFO proof and the routed early run on seven workers on a clean clone (pass in 1975 s),128987,20509,29.1,,11.3,,0,023-ci-formal.rst
+025,2026-12-24,68021c8,3,make port-budgets and make handoff-sdc-check on run 015's layout one corner a session (port slack equal to run 022's sign-off within 0.1 ps; hand-off SDC within 2.5 ps),128987,20509,29.1,,11.3,,,025-port-budgets.rst
+026,2026-12-24,06d2354,3,make endpoints: worst endpoints of each mode and the memories' paths on run 015's final DEF (every figure equals run 022's),128987,20509,29.1,,11.3,,,026-worst-endpoints.rst

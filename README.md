@@ -18,27 +18,72 @@ channels between the bank columns carry their names at the top edge.
 
 ## Status
 
-**Release 1.0** is commit `a1c264c` (tag `v1.0`), and the block is **signed off**. One
-`make signoff SIGNOFF_RELEASE=--release` from a clean checkout of that commit, with an
-empty `build/`, gave `SIGNOFF PASS` under the release bars (31 checks passed, among them
-lock, the rebuilt views, the three design faults and the record; frozen, antenna and levels
-not applicable) and passed every project check: the hand-off views and their stand-alone
-SDCs, the scan shift through all 16 chains, the four-state reset simulation, the clock-tree
-targets, the SLVT share, the floorplan check and each script's test on its bad inputs
-(run 018, `runs/018-release.rst`, 2 h 24 min). Its final DEF and figures equal those of
-run 016, a plain `make signoff` from a clean checkout of `bcaad4f`
-(`runs/016-clean-signoff.rst`), and of run 015 (`runs/015-clock-eco.rst`), which the table
-below gives. The switch-over simulation, A to B to A under traffic, passes on the RTL and
-on the routed netlist (run 017, `runs/017-switch-over.rst`), and on the routed netlist with
-its routed delays at FF and at SS (run 019, `runs/019-annotated-switch-over.rst`).
+The block is **signed off** on the layout of run 015 (final DEF `d859cab7`). One
+`make signoff` from a clean checkout, with an empty `build/`, gave `SIGNOFF PASS` and passed
+every project check: the hand-off views and their stand-alone SDCs, the scan shift through
+all 16 chains, the four-state reset simulation, the clock-tree targets, the SLVT share, the
+floorplan check and each script's test on its bad inputs. That held for a plain run on
+`bcaad4f` (run 016, `runs/016-clean-signoff.rst`) and under the release bars on `a1c264c`
+(run 018, 31 checks passed, lock included) and on `0cc1e69` (run 022, 30 checks passed,
+lock not applicable because that clone had no lock beside it). Each rebuilt the same final
+DEF with the same figures, which the table below gives. The switch-over simulation, A to B
+to A under traffic, passes on the RTL and on the routed netlist (run 017,
+`runs/017-switch-over.rst`), and on the routed netlist with its routed delays at FF and at
+SS (run 019, `runs/019-annotated-switch-over.rst`).
 
-Main after the release changed only CI and the sign-off configuration, which now names its
-DEF through a variable (runs 020 and 021). One `make signoff SIGNOFF_RELEASE=--release`
-from a clean checkout of `0cc1e69` gave `SIGNOFF PASS` under the release bars again, with
-30 checks passed, the same final DEF and the same figures, and every project check passed
-(run 022, `runs/022-release-bars-main.rst`, 4 h 21 min). Its lock check was not applicable,
-because that clone had no lock beside it; `signoff run ... --only lock` on the same commit
-passed.
+Release 1.0 is cut from a commit of main on which `make signoff SIGNOFF_RELEASE=--release`
+passes from a clean checkout that has the specification's lock beside it, and the record of
+that run names the commit. Run 018 applied the release bars to `a1c264c`, which came before
+the switch-over simulation and its record.
+
+### Closed
+
+- Every limit of the specification that the sign-off judges, with `SIGNOFF PASS` in the
+  whole runs 016, 018 and 022, among them static IR drop (1.74% and 2.13% against 3%), hold
+  at FF (+11.3 ps) and the die-area goal (62,023 um² against 62,100).
+- The project's own targets: clock insertion, skew and the memories' clock lead, the SLVT
+  share, the scan shift, the reset simulation and the floorplan check.
+- The switch-over simulation on the RTL, on the routed netlist and with routed delays.
+- The hand-off views, the stand-alone SDCs, the port-budget notes and the design's three
+  faults, which the sign-off's rebuilt and faults checks judge.
+
+### Open and weak points
+
+- CI takes about 33 minutes against an aim of 30 (run 023).
+- Thin margins: `core_clk` skew 53.5 of 60 ps, hold +11.3 ps at FF, and the clock pins'
+  slew at TT 58.1 of 60 ps (run 022).
+- Estimates: slack on paths through the memories, power and IR drop rest on the SRAMs'
+  typical-only views.
+- DRC ran on 131 of the die's 651 windows, as the sign-off command draws them. LVS traced the
+  GDS's metal and vias to the cells' pins, because the kit has no LVS deck, and extracted no
+  device.
+- Neither Liberty nor the SDC limits fanout, so no fanout is judged.
+- Four mutants over all modules and four in control logic survive, each without an effect at
+  the ports (`runs/007-full-signoff.rst`).
+- With the SS delays the sample root's low phase is 504 ps, 4.5 ps under `smp_a_clk`'s own,
+  before and after every switch, from the rise and fall difference of the gate and OR
+  cells. The annotated runs judge each switch against the root's own phases, and one seed
+  was run at each corner (run 019).
+- The capture FIFO's reset and crossing hazards (`doc/design_review.rst`, DR-02) rest on a
+  formal proof of the FIFO with its reset wiring and synchronizers that may take each
+  changing bit old or new (`make fifo-proof`, `tests/formal/README.rst`). It proves the
+  observation FIFO's size in CI and the reference FIFO's size only when asked
+  (`FORMAL_TASKS`, about five minutes), and it assumes the capture front's push and pop
+  rules. No bench run shows a core reset that leaves the sample-side write pointer
+  running, because nothing is written during a core reset.
+- The two reset inputs are timed by their `set_max_delay` bounds alone, with no port budget.
+- The memories' setup and hold checks are not derated. The constraints derate the memories'
+  delays by 10% but not their checks, and the sign-off adds none. A 10% derate of the 50 ps
+  checks would take 5 ps from every memory input: the worst hold into a memory would be
+  +12.7 ps at FF instead of +17.7 ps (run 026).
+- The routed repair of the flow times the layout on the layout tool's own extraction, which
+  takes every via as a short. The sign-off's extraction judges its result. The clock-tree
+  check, the timing models, the hand-off SPEF and the port slack now read an extraction
+  with the kit's via resistances (run 025).
+- The sign-off reports a clock skew of 64.9 ps over every mode, corner and clock
+  (`clock_skew_ns`, run 022). It comes from `shift` at SS, where `scan_clk` drives both trees,
+  and the specification sets no limit on it. In the functional modes its spread at SS is
+  49.4 ps on `core_clk` and 40.6 ps on the sample root (run 026).
 
 **RTL freeze.** The RTL is frozen at commit `73ad028`, the last commit that changed `rtl/`.
 At the floorplan the standard cells after scan take 18,494 um² and the 17 macros
@@ -51,25 +96,25 @@ from a report, a review or a failing test.
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
 | Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Starting utilization | 63% | 63.0% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Starting utilization | 63% | 63.0% at the floorplan; 66.8% routed (cells, taps and macros over the core, the sign-off's figure) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Die area | at most 62,100 um² | 62,023 um² | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps (paths through the memories are estimates: typical-only views) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Setup slack at SS, `shift` | met | +194.0 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Slew, load, fanout, port buffers | within limits | 19 of 19 items | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Skew at SS, `core_clk` / sample root | at most 60 ps | 53.5 / 44.7 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Memory clock lead over launching registers, SS / FF | at least 25 ps / above 0 | 60.6 / 35.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | clocks check: 21 of 21 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 53.5 / 44.7 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 60.6 / 35.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 58.1 ps; clocks check 21 of 21 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | SLVT share | at most 35% | 2.1% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Equivalence, routed netlist to RTL | proved | proved (42 s) | run 015, `9dc0641` |
+| Equivalence, routed netlist to RTL | proved | proved (71 s) | run 020, `287c2ae` |
 | Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
@@ -77,25 +122,7 @@ from a report, a review or a failing test.
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| DRC, LVS | clean | 0 violations (131 of 651 windows), pass | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-
-Weak points: the margins are thin on `core_clk`'s skew (53.5 of 60 ps), which the clock ECO leaves alone
-because tapping its gates higher loaded the upper nets (run 015), and on hold (11.3 ps,
-scan links behind clock gates). Four mutants over all modules and four in control logic
-survive, each without an effect at the ports (`runs/007-full-signoff.rst`). DRC ran on 131
-of the die's 651 windows, as the sign-off command draws them. Power and IR drop rest on the
-SRAMs' typical-only views and are estimates. Own simulations of netlists use cell models
-built from the Liberty functions, because the kit's Verilog models of the flip-flops act as
-latches under Verilator. The capture FIFO's reset and crossing hazards (`doc/design_review.rst`, DR-02) rest on
-a formal proof of the FIFO with its reset wiring and synchronizers that may take each
-changing bit old or new (`make fifo-proof`, `tests/formal/README.rst`): it proves the
-observation FIFO's size in CI and the reference FIFO's size only when asked
-(`FORMAL_TASKS`, about five minutes), and it assumes the capture front's push and pop
-rules. No bench run shows a core reset that leaves the sample-side write pointer running,
-because nothing is written during a core reset. With the SS delays the sample root's low phase
-is 504 ps, 4.5 ps under `smp_a_clk`'s own, before and after every switch, from the rise and
-fall difference of the gate and OR cells; the annotated switch-over runs judge each switch
-against the root's own phases, and one seed was run at each corner (run 019).
+| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 
 ## Documents
 
@@ -162,9 +189,15 @@ first two and a half hours of the four workers. `SIGNOFF_RECORD=--record` renews
 each patch of `tests/cases/faults/` in a copy of the project and expects the bench run
 named in `signoff/dpd_estimator.toml` to fail.
 
+The scan shift simulation runs the routed netlist in Verilator with cell models built from
+the Liberty functions, because the kit's Verilog models of the flip-flops act as latches
+there. The reset simulation and the switch-over's netlist runs use the simulator with the
+kit's cell models.
+
 Other targets: `make gds`, `make views`, `make bumps` (the IR feed points in
 `signoff/bumps.toml`, from the final DEF), `make picture` and `make picture-routed`,
-`make port-budgets` (the port slack tables of the integration notes), `make switch-over`
+`make port-budgets` (the port slack tables of the integration notes), `make endpoints` (the five
+worst setup and hold endpoints of each mode and every memory's worst paths, `runs/026-worst-endpoints.rst`), `make switch-over`
 (the switch-over simulation on the RTL and the routed netlist, with the mux gates' clock-gating
 checks, `runs/017-switch-over.rst`), `make synth LANES=N SYNTH_DIR=build/synth/lanes_N` for another lane count, `make cases`
 to regenerate the bench vectors in `tests/cases/update/` from the model.
