@@ -384,11 +384,13 @@ Hand-off views
      - Timing models for ``func_a``, ``func_b`` and ``shift`` at ``slow``, ``typical``
        and ``fast``, each written in a session of its own
    * - ``dpd_estimator.v``, ``dpd_estimator.spef``
-     - The routed netlist, with fill and tap cells, and its extracted parasitics
+     - The routed netlist, with fill and tap cells, and its parasitics, extracted from the
+       final DEF with the kit's via resistances as the sign-off extracts it
    * - ``dpd_estimator_MODE.sdc``
      - The constraints of ``func_a``, ``func_b`` and ``shift``, each in one file
 
-The abstract and the nine models of run 015 are also kept in ``views/``. Each begins with
+The abstract and the nine models of the layout of run 015, written on that extraction, are
+also kept in ``views/``. Each begins with
 a note that names its generator, and a new build must equal them.
 
 Constraints
