@@ -50,6 +50,9 @@ the switch-over simulation and its record.
 ### Open and weak points
 
 - CI takes about 33 minutes against an aim of 30 (run 023).
+- A rerun of the switch-over's zero-delay netlist run on main failed on its one-hour time-out
+  on a loaded machine, at 30.6 of 66.2 us (run 027). Its RTL run passed with run 017's
+  figures. The netlist's switch-over rests on runs 017 and 019.
 - Thin margins: `core_clk` skew 53.5 of 60 ps, hold +11.3 ps at FF, and the clock pins'
   slew at TT 58.1 of 60 ps (run 022).
 - Estimates: slack on paths through the memories, power and IR drop rest on the SRAMs'
