@@ -425,6 +425,12 @@ has a setup and a hold arc and every output a clock-to-output arc, against ``cor
 or the mode's sample source (``smp_a_clk`` in ``func_a``, ``smp_b_clk`` in ``func_b``),
 and against ``scan_clk`` in ``shift``. Use each mode's models only in that mode.
 
+Each clock-to-output arc is written as two timing groups. The one marked
+``sdf_cond : "1'b1"`` holds the early times of the arc and the other its late times (for
+``m_cfg_valid`` at FF in ``func_a``, 316.7 against 332.4 ps in the first entry of the tables).
+A timer that reads both takes the later for setup and the earlier for hold, so keep both
+groups when you convert or merge the models.
+
 The crossings of ``constraints/crossings.tcl`` between ``core_clk`` and the sample root,
 and between ``smp_a_clk`` and ``smp_b_clk`` in the mux, lie wholly inside the block and
 are closed there against their 851 ps bounds. No model has an arc between two clocks, so
