@@ -29,3 +29,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 025,2026-12-24,68021c8,3,make port-budgets and make handoff-sdc-check on run 015's layout one corner a session (port slack equal to run 022's sign-off within 0.1 ps; hand-off SDC within 2.5 ps),128987,20509,29.1,,11.3,,,025-port-budgets.rst
 026,2026-12-24,06d2354,3,make endpoints: worst endpoints of each mode and the memories' paths on run 015's final DEF (every figure equals run 022's),128987,20509,29.1,,11.3,,,026-worst-endpoints.rst
 027,2026-12-24,d7518da,3,make switch-over on a clean clone with run 015's netlist: RTL pass equal to run 017; netlist run failed on its 3600 s time-out under load,,,,,,,,027-switch-over-rerun.rst
+024,2026-12-24,68670d2,3,make signoff with --release from a clean checkout beside the lock (unfinished at the stop: 19 checks passed incl. lock rebuilt slack electrical bench; project checks pass; equivalence 86 s),128987,20509,,,,,0,024-release-unfinished.rst

@@ -34,7 +34,11 @@ SS (run 019, `runs/019-annotated-switch-over.rst`).
 Release 1.0 is cut from a commit of main on which `make signoff SIGNOFF_RELEASE=--release`
 passes from a clean checkout that has the specification's lock beside it, and the record of
 that run names the commit. Run 018 applied the release bars to `a1c264c`, which came before
-the switch-over simulation and its record.
+the switch-over simulation and its record, and its tag did not reach later clones. Run 024
+started that run on `68670d2` (`runs/024-release-unfinished.rst`): lock, the rebuilt views,
+slack, electrical, bench and 14 more checks passed, with every project check and
+equivalence, and the stop cut it off with twelve checks unfinished. Release 1.0 is therefore
+not cut yet, and no `v1.0` tag exists.
 
 ### Closed
 
@@ -117,7 +121,7 @@ from a report, a review or a failing test.
 | Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Equivalence, routed netlist to RTL | proved | proved (71 s) | run 020, `287c2ae` |
+| Equivalence, routed netlist to RTL | proved | proved (86 s) | run 024, `68670d2` |
 | Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
 | Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
