@@ -75,7 +75,7 @@ was still running the rest:
   PASS  coverage     3 of 3 items passed, 7041 s
   PASS  rtl          7 of 7 items passed, 7182 s
 
-The stop ended the run. Unfinished: ir, exceptions, clocks, constrained, sdc, routing,
+The run was ended there, at the session's stop, which ends every run. Unfinished: ir, exceptions, clocks, constrained, sdc, routing,
 gatesim, drc, mutants, faults, goals and record. With lock, rebuilt and the 17 checks above
 passed, no check had failed.
 
