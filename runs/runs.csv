@@ -30,3 +30,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 026,2026-12-24,06d2354,3,make endpoints: worst endpoints of each mode and the memories' paths on run 015's final DEF (every figure equals run 022's),128987,20509,29.1,,11.3,,,026-worst-endpoints.rst
 027,2026-12-24,d7518da,3,make switch-over on a clean clone with run 015's netlist: RTL pass equal to run 017; netlist run failed on its 3600 s time-out under load,,,,,,,,027-switch-over-rerun.rst
 024,2026-12-24,68670d2,3,make signoff with --release from a clean checkout beside the lock (unfinished at the stop: 19 checks passed incl. lock rebuilt slack electrical bench; project checks pass; equivalence 86 s),128987,20509,,,,,0,024-release-unfinished.rst
+028,2026-12-25,669dd48,3,release 1.0: make signoff with --release from a clean checkout beside the lock (SIGNOFF PASS 31 passed incl. lock rebuilt faults record; project checks pass; equivalence 100 s; whole sign-off 5 h 32 min),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,028-release.rst

@@ -18,32 +18,32 @@ channels between the bank columns carry their names at the top edge.
 
 ## Status
 
-The block is **signed off** on the layout of run 015 (final DEF `d859cab7`). One
-`make signoff` from a clean checkout, with an empty `build/`, gave `SIGNOFF PASS` and passed
-every project check: the hand-off views and their stand-alone SDCs, the scan shift through
-all 16 chains, the four-state reset simulation, the clock-tree targets, the SLVT share, the
-floorplan check and each script's test on its bad inputs. That held for a plain run on
-`bcaad4f` (run 016, `runs/016-clean-signoff.rst`) and under the release bars on `a1c264c`
-(run 018, 31 checks passed, lock included) and on `0cc1e69` (run 022, 30 checks passed,
-lock not applicable because that clone had no lock beside it). Each rebuilt the same final
-DEF with the same figures, which the table below gives. The switch-over simulation, A to B
-to A under traffic, passes on the RTL and on the routed netlist (run 017,
-`runs/017-switch-over.rst`), and on the routed netlist with its routed delays at FF and at
-SS (run 019, `runs/019-annotated-switch-over.rst`).
+**Release 1.0** is commit `669dd48` (tag `v1.0`), and the block is **signed off**. One
+`make signoff SIGNOFF_RELEASE=--release` from a clean checkout of that commit, with an
+empty `build/` and the specification's lock beside it, gave `SIGNOFF PASS` under the
+release bars (31 checks passed, among them lock, the rebuilt views, the three design
+faults and the record; 3 not applicable) and passed every project check: the hand-off
+views and their stand-alone SDCs, the scan shift through all 16 chains, the four-state
+reset simulation, the clock-tree targets, the SLVT share, the floorplan check and each
+script's test on its bad inputs (run 028, `runs/028-release.rst`; the whole sign-off took
+5 h 32 min). Its final DEF is `d859cab7`, the layout of run 015, which runs 016, 018 and 022
+rebuilt with the same sign-off figures, and run 024 rebuilt too. The table below gives run 028's figures. The
+switch-over simulation, A to B to A under traffic, passes on the RTL and on the routed
+netlist (run 017, `runs/017-switch-over.rst`), and on the routed netlist with its routed
+delays at FF and at SS (run 019, `runs/019-annotated-switch-over.rst`).
 
-Release 1.0 is cut from a commit of main on which `make signoff SIGNOFF_RELEASE=--release`
-passes from a clean checkout that has the specification's lock beside it, and the record of
-that run names the commit. Run 018 applied the release bars to `a1c264c`, which came before
-the switch-over simulation and its record, and its tag did not reach later clones. Run 024
-started that run on `68670d2` (`runs/024-release-unfinished.rst`): lock, the rebuilt views,
-slack, electrical, bench and 14 more checks passed, with every project check and
-equivalence, and the stop cut it off with twelve checks unfinished. Release 1.0 is therefore
-not cut yet, and no `v1.0` tag exists.
+Release 1.0 was first cut on `a1c264c` (run 018), before the switch-over simulation and its
+records, and that tag did not reach later clones. Run 024 started the release run on
+`68670d2` and was cut off by a stop (`runs/024-release-unfinished.rst`). Commit `669dd48`
+differs from `68670d2` only in run records and documents. Later commits on main hold run
+records and documents only, and any commit that changes a design, constraint, flow or view
+file needs a new whole sign-off before it is released.
 
 ### Closed
 
 - Every limit of the specification that the sign-off judges, with `SIGNOFF PASS` in the
-  whole runs 016, 018 and 022, among them static IR drop (1.74% and 2.13% against 3%), hold
+  whole runs 016, 018, 022 and 028 (the release run), among them static IR drop (1.74% and
+  2.13% against 3%), hold
   at FF (+11.3 ps) and the die-area goal (62,023 um² against 62,100).
 - The project's own targets: clock insertion, skew and the memories' clock lead, the SLVT
   share, the scan shift, the reset simulation and the floorplan check.
@@ -54,6 +54,10 @@ not cut yet, and no `v1.0` tag exists.
 ### Open and weak points
 
 - CI takes about 33 minutes against an aim of 30 (run 023).
+- A whole sign-off takes 5 h 32 min at `-j 4` on this machine (run 028), so a release run
+  from a clean checkout takes 6 h 19 min. About half of the four workers' time is the gatesim
+  check's gate-level bench runs; `capture_limits` and `two_updates` alone are more than half of them. More workers
+  were not tried, for memory.
 - A rerun of the switch-over's zero-delay netlist run on main failed on its one-hour time-out
   on a loaded machine, at 30.6 of 66.2 us (run 027). Its RTL run passed with run 017's
   figures. The netlist's switch-over rests on runs 017 and 019.
@@ -102,34 +106,34 @@ from a report, a review or a failing test.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Starting utilization | 63% | 63.0% at the floorplan; 66.8% routed (cells, taps and macros over the core, the sign-off's figure) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Die area | at most 62,100 um² | 62,023 um² | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps (paths through the memories are estimates: typical-only views) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Setup slack at SS, `shift` | met | +194.0 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Insertion at SS, `core_clk` | at most 380 ps | 358.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 391.6 / 391.4 ps (0.3 ps apart) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 53.5 / 44.7 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 60.6 / 35.8 ps | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 58.1 ps; clocks check 21 of 21 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| SLVT share | at most 35% | 2.1% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Equivalence, routed netlist to RTL | proved | proved (86 s) | run 024, `68670d2` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Testbench runs | all pass | 18 of 18 bench items | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
-| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | runs 015, 016, 018 and 022, `9dc0641` / `bcaad4f` / `a1c264c` / `0cc1e69` |
+| Synthesized cells | planned 80,000 | 109,532 (corrected plan: about 112,000) | run 028, `669dd48` |
+| Starting utilization | 63% | 63.0% at the floorplan; 66.8% routed (cells, taps and macros over the core, the sign-off's figure) | run 028, `669dd48` |
+| Die area | at most 62,100 um² | 62,023 um² | run 028, `669dd48` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 128,987, of them 5,403 hold cells | run 028, `669dd48` |
+| Setup slack at SS, `func_a` and `func_b` | met | +29.1 ps (paths through the memories are estimates: typical-only views) | run 028, `669dd48` |
+| Setup slack at SS, `shift` | met | +194.0 ps | run 028, `669dd48` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.3 ps | run 028, `669dd48` |
+| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | run 028, `669dd48` |
+| Router violations | none | 0 (global route: 5.0% of the die over capacity, no overflow) | run 028, `669dd48` |
+| Insertion at SS, `core_clk` | at most 380 ps | 358.4 ps | run 028, `669dd48` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 389.8 / 389.4 ps (0.3 ps apart) | run 028, `669dd48` |
+| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 53.5 / 44.2 ps | run 028, `669dd48` |
+| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 61.9 / 34.6 ps | run 028, `669dd48` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 58.1 ps; clocks check 21 of 21 | run 028, `669dd48` |
+| SLVT share | at most 35% | 2.1% | run 028, `669dd48` |
+| Static IR drop, VDD / VSS | at most 3% | 1.74% / 2.13% | run 028, `669dd48` |
+| Power on the bench workload | none | 173.8 mW (estimate: typical-only SRAM views) | run 028, `669dd48` |
+| Scan shift through 16 chains | no bit lost | 24,148 flops, 28,140 bits, pass | run 028, `669dd48` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | run 028, `669dd48` |
+| Equivalence, routed netlist to RTL | proved | proved (100 s) | run 028, `669dd48` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 028, `669dd48` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 028, `669dd48` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 028, `669dd48` |
+| Testbench runs | all pass | 18 of 18 bench items | run 028, `669dd48` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | run 028, `669dd48` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | run 028, `669dd48` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | run 028, `669dd48` |
+| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | run 028, `669dd48` |
 
 ## Documents
 
@@ -188,9 +192,9 @@ sign-off. Beside it run the project's own checks: the scan shift simulation thro
 16 chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
 clock-tree targets (`make clock-tree`), the SLVT share (`make vt-share`), the floorplan
 check on the final layout, and each of these scripts' test on a bad input
-(`make script-tests`). The whole sign-off took 3 h 50 min at `-j 4`, and `make signoff`
-4 h 21 min from a clean checkout (run 022); the constraint audits with parasitics take the
-first two and a half hours of the four workers. `SIGNOFF_RECORD=--record` renews
+(`make script-tests`). The whole sign-off took 5 h 32 min at `-j 4`, and `make signoff`
+6 h 19 min from a clean checkout (run 028). About half of its four workers' time is the gatesim
+check's 96 gate-level bench runs, each on one core, 42,313 s in all (`runs/028-release.rst`). `SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`, which the sign-off's record check compares later runs against, and
 `SIGNOFF_RELEASE=--release` applies the release bars. The sign-off's faults check plants
 each patch of `tests/cases/faults/` in a copy of the project and expects the bench run
