@@ -3,12 +3,13 @@
 import numpy as np
 
 from .basis import TERMS
-from .fixed import pack_pair, rnd, sat, unpack_pair
+from .fixed import pack_pair, rnd, rne, sat, unpack_pair
 
 BANKS = 8
 BANK_WORDS = 256
 GRAM_WORDS = 1024
-ENTRY_SHIFT = 10
+TERM_SHIFT = 5
+CORRELATION_SHIFT = 5
 SCALE = 1 << 20
 
 
@@ -21,6 +22,11 @@ def conj_products(a, b):
     return a_i * b_i + a_q * b_q, a_i * b_q - a_q * b_i
 
 
+def build_terms(phi):
+    """Terms as the build uses them, each component rounded by TERM_SHIFT bits."""
+    return rnd(np.asarray(phi, dtype=np.int64), TERM_SHIFT)
+
+
 class Gram:
     """Stored Gram entries: upper[i][j] for i < j, and diag[i], as integers."""
 
@@ -29,9 +35,11 @@ class Gram:
         self.im = np.zeros((TERMS, TERMS), dtype=np.int64)
 
     def add_sample(self, phi):
-        product_re, product_im = conj_products(phi, phi)
-        self.re = sat(self.re + rnd(product_re, ENTRY_SHIFT), 32)
-        self.im = sat(self.im + rnd(product_im, ENTRY_SHIFT), 32)
+        """Add one sample's exact products of its rounded terms. phi holds the terms."""
+        rounded = build_terms(phi)
+        product_re, product_im = conj_products(rounded, rounded)
+        self.re = sat(self.re + product_re, 32)
+        self.im = sat(self.im + product_im, 32)
 
     def diag(self, index):
         return int(self.re[index, index])
@@ -95,13 +103,14 @@ class Gram:
 
 
 def correlate(phi, error):
-    """c_i = sum conj(phi_i) e, one rounded term a sample, 32-bit saturated."""
+    """c_i = sum conj(phi'_i) e, each product rounded half to even, 32-bit saturated."""
+    rounded = build_terms(phi)
     correlation_re = np.zeros(TERMS, dtype=np.int64)
     correlation_im = np.zeros(TERMS, dtype=np.int64)
     for sample in range(phi.shape[0]):
-        product_re, product_im = conj_products(phi[sample], error[sample][None, :])
-        correlation_re = sat(correlation_re + rnd(product_re[:, 0], ENTRY_SHIFT), 32)
-        correlation_im = sat(correlation_im + rnd(product_im[:, 0], ENTRY_SHIFT), 32)
+        product_re, product_im = conj_products(rounded[sample], error[sample][None, :])
+        correlation_re = sat(correlation_re + rne(product_re[:, 0], CORRELATION_SHIFT), 32)
+        correlation_im = sat(correlation_im + rne(product_im[:, 0], CORRELATION_SHIFT), 32)
     return np.stack([correlation_re, correlation_im], axis=1)
 
 

@@ -160,3 +160,24 @@ def error_power_db(reference_beats, observation_beats, delay, gain, first=HISTOR
     total = reference[HISTORY:].sum(axis=1).astype(float)
     return 10 * math.log10((error ** 2).sum() / (total ** 2).sum())
 
+
+def known_terms(seed, count, limit, spread=(1 << 24) // 100):
+    """Uniform beats and an observation that leaves a known combination of their terms.
+
+    Each beam's I and Q are uniform in -limit..limit from x(-3) on, and the parts of
+    a_i are uniform in -spread..spread in units of 2^-24. The observation is
+    y(n) = round(sum_b x_b(n) - sum_i a_i phi_i(n)), so e(n) is that combination when
+    GAIN is 1.0. Returns the reference from x(-3), the observation from y(0) and a."""
+    generator = random.Random(seed)
+    reference = np.array([[[generator.randint(-limit, limit) for _ in range(2)] for _ in range(4)]
+                          for _ in range(count + HISTORY)], dtype=np.int64)
+    weights = np.array([[generator.randint(-spread, spread) for _ in range(2)] for _ in range(basis.TERMS)],
+                       dtype=np.int64)
+
+    # exact in units of 2^-24, then round half up
+    phi = basis.terms(reference)
+    combination_i = phi[:, :, 0] @ weights[:, 0] - phi[:, :, 1] @ weights[:, 1]
+    combination_q = phi[:, :, 0] @ weights[:, 1] + phi[:, :, 1] @ weights[:, 0]
+    total = reference[HISTORY:].sum(axis=1) << 24
+    observation = np.stack([rnd(total[:, 0] - combination_i, 24), rnd(total[:, 1] - combination_q, 24)], axis=1)
+    return reference, np.clip(observation, -FULL_SCALE, FULL_SCALE - 1), weights

@@ -91,3 +91,11 @@ def run(captured, settings, x0, stop_rule=True, error_sign=1):
 def coefficient_stream(x):
     """Words on m_coef_*: (address, data, last) in address order."""
     return [(address, pack_coefficient(value), address == TERMS - 1) for address, value in enumerate(x)]
+
+
+def fit_error(phi, error, x0, x):
+    """E = sum_n |e(n) - sum_i (x_i - x0_i) phi_i(n)|^2, in float, for checks."""
+    terms = phi[:, :, 0] + 1j * phi[:, :, 1]
+    step = np.array([complex(re - re0, im - im0) for (re, im), (re0, im0) in zip(x, x0)]) / COEFFICIENT_ONE
+    rest = error[:, 0] + 1j * error[:, 1] - terms @ step
+    return float((np.abs(rest) ** 2).sum())

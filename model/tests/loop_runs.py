@@ -7,12 +7,12 @@ LEAD_IN = 8
 MEASURE = 4096
 
 
-def run_updates(delay, updates, iterations=8, capture_len=1024, error_sign=1, delay_sign=1, seed=5):
+def run_updates(delay, updates, iterations=8, capture_len=1024, error_sign=1, delay_sign=1, seed=5, rms=0.25):
     """Error power in dB before the first update and after each one.
 
     Every update captures fresh beats with the previous result live, and each
     figure is measured over the whole stream, not only the capture."""
-    neighbours = loop.Loop(delay=delay, seed=seed)
+    neighbours = loop.Loop(delay=delay, seed=seed, rms=rms)
     settings = Settings(capture_len=capture_len, delay=delay, gain=neighbours.gain_register(),
                         iterations=iterations)
     x = update.identity()

@@ -4,7 +4,7 @@ import random
 
 import numpy as np
 
-from dpd_model import basis, gram
+from dpd_model import basis, fixed, gram, loop
 
 FULL_SCALE = 32768
 
@@ -44,17 +44,28 @@ def direct_terms(history, n):
     return out
 
 
-def direct_gram(phi_rows, shift=10):
-    """sum conj(phi_i) phi_j, each sample's product rounded and the sum saturated."""
-    size = len(phi_rows[0])
+def half_even(value, shift):
+    quotient, rest = divmod(value, 1 << shift)
+    half = 1 << (shift - 1)
+    return quotient + (rest > half or (rest == half and quotient % 2 == 1))
+
+
+def rounded_rows(phi_rows, shift=5):
+    return [[(half_up(a[0], shift), half_up(a[1], shift)) for a in row] for row in phi_rows]
+
+
+def direct_gram(phi_rows, shift=5):
+    """sum conj(phi'_i) phi'_j of the terms rounded by shift bits, exact, the sum saturated."""
+    rows = rounded_rows(phi_rows, shift)
+    size = len(rows[0])
     entries = {}
     for i in range(size):
         for j in range(i, size):
             re = im = 0
-            for row in phi_rows:
+            for row in rows:
                 a, b = row[i], row[j]
-                re = clamp(re + half_up(a[0] * b[0] + a[1] * b[1], shift), 32)
-                im = clamp(im + half_up(a[0] * b[1] - a[1] * b[0], shift), 32)
+                re = clamp(re + a[0] * b[0] + a[1] * b[1], 32)
+                im = clamp(im + a[0] * b[1] - a[1] * b[0], 32)
             entries[i, j] = (re, im)
     return entries
 
@@ -113,14 +124,31 @@ def test_gram_and_correlation():
 
     error = basis.error(history, np.zeros((count, 2), dtype=np.int64) + 1234, (4096, 0))
     correlation = gram.correlate(phi, error)
+    rounded = rounded_rows(rows)
+    ties = 0
     for i in range(basis.TERMS):
         re = im = 0
         for n in range(count):
-            a, e = rows[n][i], (int(error[n][0]), int(error[n][1]))
-            re = clamp(re + half_up(a[0] * e[0] + a[1] * e[1], 10), 32)
-            im = clamp(im + half_up(a[0] * e[1] - a[1] * e[0], 10), 32)
+            a, e = rounded[n][i], (int(error[n][0]), int(error[n][1]))
+            products = (a[0] * e[0] + a[1] * e[1], a[0] * e[1] - a[1] * e[0])
+            ties += sum(product % 32 == 16 for product in products)
+            re = clamp(re + half_even(products[0], 5), 32)
+            im = clamp(im + half_even(products[1], 5), 32)
         assert tuple(correlation[i]) == (re, im)
-    print("correlation of 64 terms matches")
+    print(f"correlation of 64 terms matches, {ties} products on a tie")
+    assert ties > 0
+
+
+def test_round_half_to_even():
+    values = [-112, -80, -48, -16, 0, 16, 48, 80, 112, -49, -47, -17, -15, 15, 17, 47, 49]
+    expected = [-4, -2, -2, 0, 0, 0, 2, 2, 4, -2, -1, -1, 0, 0, 1, 1, 2]
+    assert [fixed.rne(value, 5) for value in values] == expected
+    assert fixed.rne(np.array(values), 5).tolist() == expected
+
+    # only ties with an odd half-up result differ from rnd
+    differ = [value for value in range(-4096, 4096) if fixed.rne(value, 5) != fixed.rnd(value, 5)]
+    assert differ == [value for value in range(-4096, 4096) if value % 64 == 16]
+    print(f"rne(v, 5): {len(values)} values as expected, differs from rnd on {len(differ)} of 8192")
 
 
 def test_saturation():
@@ -131,16 +159,30 @@ def test_saturation():
     assert store.diag(0) == (1 << 31) - 1
 
 
+def negative_eigenvalues(store):
+    values = np.linalg.eigvalsh(store.hermitian())
+    negative = int((values < -1e-12 * values[-1]).sum())
+    return negative, values[0] / values[-1]
+
+
 def test_hermitian_positive_semidefinite():
     for count in (16, 64, 256):
         history = random_history(count, count)
         store = gram.build(basis.terms(history))
         matrix = store.hermitian()
         assert np.array_equal(matrix, matrix.conj().T)
-        lowest = np.linalg.eigvalsh(matrix)[0]
-        bound = basis.TERMS * count * 2.0 ** -21
-        print(f"N {count}: lowest eigenvalue {lowest:.3g}, rounding bound -{bound:.3g}")
-        assert lowest >= -bound
+        negative, lowest = negative_eigenvalues(store)
+        print(f"N {count} full scale: {negative} negative eigenvalues, lowest {lowest:.3g} of the largest")
+        assert negative == 0
+
+    # low levels round whole terms to zero, and their rows must vanish with them
+    for rms in (0.03, 0.1):
+        store = gram.build(basis.terms(loop.Reference(7, rms=rms).beats(1027)))
+        zero_rows = int((np.diag(store.re) == 0).sum())
+        negative, lowest = negative_eigenvalues(store)
+        print(f"N 1024 rms {rms}: {zero_rows} zero diagonal entries, {negative} negative eigenvalues, "
+              f"lowest {lowest:.3g} of the largest")
+        assert negative == 0
 
 
 def test_check_fails_on_wrong_rounding():
@@ -148,6 +190,6 @@ def test_check_fails_on_wrong_rounding():
     history = random_history(4, count)
     phi = basis.terms(history)
     rows = [[tuple(term) for term in phi[n].tolist()] for n in range(count)]
-    mismatches = compare_gram(gram.build(phi), direct_gram(rows, shift=11))
-    print(f"direct sum rounded at 11 bits: {mismatches} entries differ")
+    mismatches = compare_gram(gram.build(phi), direct_gram(rows, shift=6))
+    print(f"direct sum of terms rounded by 6 bits: {mismatches} entries differ")
     assert mismatches > 1000
