@@ -25,6 +25,7 @@ CASES = [
     dict(name="n1024_d40", capture_len=1024, delay=40, iterations=4, seed=25),
     dict(name="n16_full_scale", capture_len=16, delay=1, iterations=8, seed=26, full_scale=True),
     dict(name="n128_cancellation", capture_len=128, delay=0, iterations=3, seed=27, cancellation=True),
+    dict(name="n256_low_level", capture_len=256, delay=0, iterations=32, seed=28, known_terms=1500),
 ]
 
 # Cancellation case: row 0's correlation is a power of two, and the others are searched so that
@@ -191,6 +192,15 @@ def cancellation_streams(seed, count):
     return reference, observation
 
 
+def known_terms_streams(seed, count, limit):
+    reference_beats, observation_beats, _ = loop.known_terms(seed, count, limit)
+    reference = np.zeros((LEAD_IN + count + 8, 4, 2), dtype=np.int64)
+    observation = np.zeros((LEAD_IN + count + 8, 2), dtype=np.int64)
+    reference[LEAD_IN - 3:LEAD_IN + count] = reference_beats
+    observation[LEAD_IN:LEAD_IN + count] = observation_beats
+    return reference, observation
+
+
 def check_cancellation(result):
     """The first residual sweep of row 0 must subtract (2^24 - 1) 2^(m-24) from 2^m."""
     assert deepest_cancellation(*first_residual(result.gram, result.correlation))
@@ -227,6 +237,8 @@ def generate(case, out, with_gram):
     settings.gain = (-32768, 32767) if case.get("full_scale") else neighbours.gain_register()
     if case.get("cancellation"):
         settings.gain = CANCEL_GAIN
+    if case.get("known_terms"):
+        settings.gain = (1 << 12, 0)
 
     x = update.identity()
     if case.get("load"):
@@ -239,6 +251,8 @@ def generate(case, out, with_gram):
             reference, observation = full_scale_streams(case["seed"], beats)
         elif case.get("cancellation"):
             reference, observation = cancellation_streams(case["seed"], settings.capture_len)
+        elif case.get("known_terms"):
+            reference, observation = known_terms_streams(case["seed"], settings.capture_len, case["known_terms"])
         else:
             reference, observation = neighbours.run(x, beats)
         result = update.run(update.capture(reference, observation, LEAD_IN, settings), settings, x)
@@ -249,6 +263,10 @@ def generate(case, out, with_gram):
         print(f"{case['name']} update {index}: N {settings.capture_len} d {settings.delay} "
               f"iterations {result.solution.applied} of {settings.iterations}, "
               f"stopped early {result.solution.stopped_early}, capture error {power:.1f} dB")
+        if case.get("known_terms"):
+            before = update.fit_error(result.phi, result.error, x, x)
+            after = update.fit_error(result.phi, result.error, x, result.x)
+            print(f"{case['name']} update {index}: fit error E {before:.3g} with x0, {after:.3g} with the result")
         write_update(folder, index, settings, reference, observation, result, with_gram)
         outcomes += [result.solution.applied, int(result.solution.stopped_early)]
         x = result.x
