@@ -97,8 +97,10 @@ Notation
 ~~~~~~~~
 
 ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s > 0`` (round half up,
-arithmetic shift). ``sat(v, w)`` clamps ``v`` to ``[-2^(w-1), 2^(w-1)-1]``. Complex
-values are pairs ``(I, Q)`` or ``(re, im)`` of two's complement integers.
+arithmetic shift). ``rne(v, s)`` rounds half to even: it is ``rnd(v, s)`` with its
+lowest bit cleared when ``v mod 2^s = 2^(s-1)``. ``sat(v, w)`` clamps ``v`` to
+``[-2^(w-1), 2^(w-1)-1]``. Complex values are pairs ``(I, Q)`` or ``(re, im)`` of
+two's complement integers.
 
 Sample formats
 ~~~~~~~~~~~~~~
@@ -149,17 +151,29 @@ With ``S = sum_b x_b(n)`` (each component a plain 18-bit sum), ``g = (gI, gQ)`` 
 Gram matrix and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For terms ``a = phi_i`` and ``b = phi_j`` the product ``conj(a)*b`` is
-``P = (aI*bI + aQ*bQ, aI*bQ - aQ*bI)``, computed exactly. Each sample adds
-``rnd(P, 10)`` (per component) into the stored entry with 32-bit saturation:
-``G_new = sat(G + rnd(P, 10), 32)``. The correlation entry ``c_i`` accumulates
-``conj(phi_i)*e(n)`` the same way. ``G`` and ``c`` are therefore scaled by ``2^20``
-against the true sums, and the first sample of a build adds to zero rather than to
-the stored value.
+The build uses every term rounded by 5 bits,
+``phi'_i = (rnd(phi_iI, 5), rnd(phi_iQ, 5))``, whose components lie in -1024 to 1024.
+For ``a = phi'_i`` and ``b = phi'_j`` the product ``conj(a)*b`` is
+``P = (aI*bI + aQ*bQ, aI*bQ - aQ*bI)``, and each sample adds it exactly into the stored
+entry with 32-bit saturation: ``G_new = sat(G + P, 32)``. The stored matrix is
+therefore the Gram matrix of the rounded terms, which is positive semi-definite at
+every signal level. A term that stays below 16 in magnitude rounds to zero in every
+sample, so its row of ``G`` and its correlation are zero and CG leaves its coefficient
+unchanged. The largest possible sum, 1,024 samples of ``2*1024^2``, is ``2^31``, so
+saturation changes an entry by one at most, and only when its terms are at -1024 or
+1024 in both components in every sample of a 1,024-sample capture (a constant sample
+at -1.0, for example).
+
+The correlation entry ``c_i`` adds ``rne(P, 5)`` per component of
+``P = conj(phi'_i)*e(n)``: ``c_new = sat(c + rne(P, 5), 32)``. Round half up would add
+``2^-6`` of a unit to every product on average, the same bias for every term, which
+moves the solution. Because ``phi'`` is about ``phi / 2^5``, ``G`` and ``c`` are scaled
+by ``2^20`` against the true sums, and the first sample of a build adds to zero rather
+than to the stored value.
 
 Only ``i < j`` is stored, plus the diagonal in pairs: the diagonal entry ``D(k)``
-holds ``sum |phi_2k|^2`` in its real field and ``sum |phi_2k+1|^2`` in its imaginary
-field, each accumulated as ``rnd(aI*aI + aQ*aQ, 10)``.
+holds ``sum |phi'_2k|^2`` in its real field and ``sum |phi'_2k+1|^2`` in its imaginary
+field, each accumulated exactly as ``aI*aI + aQ*aQ``.
 
 Floating point in the scalar unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
