@@ -31,3 +31,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 027,2026-12-24,d7518da,3,make switch-over on a clean clone with run 015's netlist: RTL pass equal to run 017; netlist run failed on its 3600 s time-out under load,,,,,,,,027-switch-over-rerun.rst
 024,2026-12-24,68670d2,3,make signoff with --release from a clean checkout beside the lock (unfinished at the stop: 19 checks passed incl. lock rebuilt slack electrical bench; project checks pass; equivalence 86 s),128987,20509,,,,,0,024-release-unfinished.rst
 028,2026-12-25,669dd48,3,release 1.0: make signoff with --release from a clean checkout beside the lock (SIGNOFF PASS 31 passed incl. lock rebuilt faults record; project checks pass; equivalence 100 s; whole sign-off 5 h 32 min),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,028-release.rst
+029,2026-12-25,ba47536,3 to 8,bench probes on the RTL (PERF_CG 1541 1160 968 840 773 652 at 3 to 8 lanes after 1024 samples and 32 iterations; readies after each reset; select overlap; sample reset at the end of a capture),,,,,,,,029-interface-figures.rst
