@@ -172,18 +172,20 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Model ``test_cycle_budgets``; bench ``FIGURE cg_iteration_cycles``
    * - OWN-1
      - The capture aligns the streams by beat count, so a gap in one stream during a
-       capture shifts the alignment
+       capture, or back-pressure on ``m_ref``, shifts the alignment
      - Minor
-     - None in the design; the interface requires continuous streams during a capture
+     - None in the design; the interface requires continuous streams and ``m_ref_tready``
+       high during a capture
      - Stated in the interface; not tested
    * - OWN-2
-     - The scalar unit's tail (124 cycles) plus the array's column-to-row latency (17 at
-       seven lanes) exceeds the seven-lane iteration budget of 775 by up to 6 cycles
+     - The CG iteration's tail over the product (124 cycles in the scalar unit and 9 to 16
+       in the array) leaves the least room at seven lanes, against a budget of
+       4096 / 7 + 190 = 775 cycles
      - Minor
-     - None at the chosen three lanes, where the iteration takes about 1,541 of 1,555
-       cycles; seven lanes would need a shorter tail
-     - Model ``test_cycle_budgets`` states the budget; the bench measures only the
-       chosen lane count
+     - None needed. A ``LANES=7`` build reads ``PERF_CG`` 773 after a full update (1,024
+       samples, 32 iterations), and the chosen three lanes take 1,541 of 1,555 cycles
+     - Model ``test_cycle_budgets`` states the budget; run 029 (the bench with a full
+       update at 3 to 8 lanes, ``runs/029-interface-figures.rst``)
    * - OWN-3
      - Scan chains cut into strips by x and ordered by y run up and down across a memory
        column that lies inside a strip: 626 nets crossed the G2 to G5 double column, most

@@ -346,9 +346,10 @@ Mode changes
 
 To change carrier bandwidth, send ``SWITCH`` with the new clock, wait for
 ``SWITCH_DONE``, switch the precoder, observation receiver and actuator to the new
-clock, and then send ``RESUME``. The block holds every sample-domain handshake low
-from the start of the sequence until ``RESUME``, so the neighbours may switch in any
-order and at any time between ``SWITCH_DONE`` and ``RESUME``.
+clock, and then send ``RESUME``. The pass-through drains through ``m_ref`` before
+``SWITCH_DONE``, so the actuator must keep taking beats until then. From ``SWITCH_DONE``
+until ``RESUME`` no sample-domain handshake completes, so the neighbours may switch in any
+order and at any time between the two.
 
 Test
 ----

@@ -136,12 +136,12 @@ Reference pass-through
 ----------------------
 
 Every beat accepted on ``s_ref_*`` appears unchanged on ``m_ref_*``, in order, none
-lost or repeated. With ``m_ref_tready`` high, a beat accepted at sample edge ``k``
-drives ``m_ref_tvalid`` with its data from edge ``k + 4``, in mode A and mode B alike
-and before and after a clock switch. Back-pressure on ``m_ref_tready`` stops the
-stages one by one; ``s_ref_tready`` falls once the west stage is full, and no beat is
-lost. ``s_ref_tready`` is also low while the block is paused for a clock switch
-and while either reset is in effect (see below).
+lost or repeated. With ``m_ref_tready`` high and no backlog left from earlier
+back-pressure, a beat accepted at sample edge ``k`` drives ``m_ref_tvalid`` with its data
+from edge ``k + 4``, in mode A and mode B alike and before and after a clock switch.
+Back-pressure on ``m_ref_tready`` stops the stages one by one; ``s_ref_tready`` falls once
+the west stage is full, and no beat is lost. ``s_ref_tready`` is also low while the block
+is paused for a clock switch and while either reset is in effect (see below).
 
 Capture
 -------
@@ -149,8 +149,9 @@ Capture
 A ``START`` packet starts an update. The capture begins at the first sample edge at
 which a reference beat is accepted after the start reaches the sample domain. Call
 that beat ``x(0)``. The start reaches the sample domain within 16 sample cycles
-of the ``START`` response, so a beat sent later than that is ``x(0)`` or later. The
-capture takes:
+of the ``START`` response, counted from the cycle in which the response is first offered
+on ``m_cfg``, whether or not ``m_cfg_ready`` takes it then. A beat sent later than that is
+``x(0)`` or later. The capture takes:
 
 - ``x(-3)``, ``x(-2)``, ``x(-1)``: the last three reference beats accepted before
   ``x(0)`` (zero for beats not received since the sample reset), and
@@ -159,11 +160,12 @@ capture takes:
   beat accepted at or after the edge of ``x(0)``.
 
 Alignment is by beat count, so the neighbours must keep both streams continuous
-(valid in every cycle) during a capture for beat ``n`` of each stream to belong to
-the same sample period. ``s_obs_tready`` is high whenever the sample domain is out of
-reset and not paused; observation beats outside a capture are dropped. The capture
-FIFO is drained faster than it fills in both modes; if it should fill, the capture
-sets ``STATUS`` bit 5 and the update ends with ``UPDATE_ABORTED``.
+(valid in every cycle) and ``m_ref_tready`` high during a capture for beat ``n`` of each
+stream to belong to the same sample period. Back-pressure on ``m_ref`` stops the
+reference while the observation goes on. ``s_obs_tready`` is high whenever the sample
+domain is out of reset and not paused; observation beats outside a capture are dropped.
+The capture FIFO is drained faster than it fills in both modes; if it should fill, the
+capture sets ``STATUS`` bit 5 and the update ends with ``UPDATE_ABORTED``.
 
 Configuration packets
 ---------------------
@@ -227,8 +229,8 @@ A header whose ``length`` differs from its type's, or whose ``arg`` has a bit se
 outside the defined field, is malformed. The block then takes the ``length`` payload
 words that the header announces, changes nothing and responds ``MALFORMED``. Types
 0x0 and 0x7 to 0xF are unknown: the block takes ``length`` payload words and responds
-``UNKNOWN``. Every packet gets exactly one response, sent after its last word is
-taken. A ``READ`` with status ``OK`` adds a data word after the response.
+``UNKNOWN``. Every packet gets exactly one response. A ``READ`` with status ``OK`` adds a
+data word directly after the response.
 
 Responses and events
 --------------------
@@ -301,10 +303,11 @@ out-of-range value while an update runs is therefore answered ``BUSY``, and a ma
      - ``READY``
      - After the identity vector sent after a core reset is taken
 
-Words leave in the order they are made. An event and a response made in the same
-cycle leave event first. Events that fall due in the same cycle leave one a cycle,
-lowest code first, so ``SWITCH_DONE`` goes ahead of a ``READY`` due with it. At most
-one event of each code waits; a second one of the same code before the first leaves
+A response is offered from the edge after its packet's last word is taken, behind any
+event already waiting. Words leave in the order they are made, and an event and a response
+made in the same cycle leave event first. Events that fall due in the same cycle leave one
+a cycle, lowest code first, so ``SWITCH_DONE`` goes ahead of a ``READY`` due with it. At
+most one event of each code waits; a second one of the same code before the first leaves
 is not possible in normal operation, since each needs a new packet. ``s_cfg_ready``
 is low while a response or event waits for ``m_cfg_ready``, so back-pressure on
 ``m_cfg_ready`` stops the packet input too.
@@ -350,10 +353,13 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - [0] update running, [1] switch running, [2] paused, [3] sample clock
+     - [0] update running, [1] switch running (from the ``SWITCH`` response to
+       ``SWITCH_DONE``, including the wait for a capture), [2] paused (from
+       ``SWITCH_DONE`` until ``RESUME`` or another ``SWITCH``), [3] sample clock
        (0 A, 1 B), [4] coefficient send running, [5] FIFO full seen in the last
        capture, [6] last update aborted, [7] last CG stopped before ``ITERATIONS``,
-       [15:8] iterations applied in the last update
+       [15:8] iterations applied in the last update. After an aborted update, bits 7
+       and 15:8 are 0.
    * - 0x06
      - ``UPDATES``
      - RO
@@ -363,17 +369,18 @@ Registers
      - ``PERF_GRAM``
      - RO
      - 0
-     - Worst build cycles a sample in the last update
+     - Worst build cycles a sample in the last completed update
    * - 0x08
      - ``PERF_CG``
      - RO
      - 0
-     - Longest CG iteration of the last update, in core cycles
+     - Longest CG iteration of the last completed update, in core cycles
    * - 0x09
      - ``PERF_UPDATE``
      - RO
      - 0
-     - Core cycles from the ``START`` response to the last coefficient taken
+     - Core cycles of the last completed update, from the edge that takes the ``START``
+       packet to the edge that takes the last coefficient, less 2
 
 All registers return to their reset values on a core reset, except ``STATUS`` bit 3,
 which follows the clock select (reset only when both resets are in effect).
@@ -393,7 +400,7 @@ Requests that meet
    * - ``START`` while an update, a coefficient send (including the identity send
        after reset), a switch or the pause runs
      - ``BUSY``
-   * - ``LOAD`` while an update or a coefficient send runs
+   * - ``LOAD`` whose header is taken while an update or a coefficient send runs
      - Payload taken, ``BUSY``, ``x`` unchanged
    * - ``LOAD`` during a switch or the pause
      - Allowed; the send uses only ``core_clk``
@@ -416,7 +423,9 @@ Requests that meet
      - The update is lost without an event; the identity vector is sent and
        ``READY`` follows
    * - A sample reset during a capture
-     - ``UPDATE_ABORTED``; ``x`` and the live coefficients unchanged
+     - ``UPDATE_ABORTED``; ``x`` and the live coefficients unchanged. A sample reset that
+       takes effect up to four sample cycles after the capture's last beat may abandon it
+       or not (run 029).
    * - A sample reset during the build, CG or send
      - No effect on the update
 
@@ -447,8 +456,9 @@ stopped while any side may be on the other clock:
 #. The neighbours switch their clocks, then send ``RESUME``. The block answers
    ``OK`` and raises the input readies.
 
-No transfer happens on a sample-domain port from step 2 until ``RESUME``. The
-pass-through latency in sample cycles is the same before and after.
+No transfer happens on ``s_ref`` or ``s_obs`` from step 2 until ``RESUME``, nor on
+``m_ref`` from ``SWITCH_DONE`` until ``RESUME``. The pass-through latency in sample cycles
+is the same before and after.
 
 Note that the mux's gate and OR cells rise and fall at slightly different speeds, so the
 root's low phase is narrower than the source's at any time, not only around a switch. At
@@ -461,8 +471,9 @@ Resets
 
 Each reset pin acts asynchronously on the synchronizers of both domains; the logic of
 a domain enters reset at the first rising edge of its clock after the pin falls and
-leaves it at the third rising edge after the pin rises. Outputs change only on clock
-edges.
+leaves it at the third rising edge after the pin rises. ``s_cfg_ready`` and the input
+readies rise at the third edge after the pin rises, so the first transfer completes at the
+fourth. Outputs change only on clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -484,6 +495,14 @@ edges.
    * - Both
      - As for each alone
      - As for each alone, and the sample clock returns to ``smp_a_clk``
+
+The sample clock returns to ``smp_a_clk`` when both pins are low together, and may also
+when one pin falls less than two core cycles after the other rises, because the select is
+reset while both internal resets are in effect in the core domain. From mode B the sample
+root stops while the mux changes over. If both pins were low together for at least 20 ns,
+the input readies rise at the third ``smp_a_clk`` edge after the later pin rises. After
+pulses of the minimum 10 ns the root can still be stopped when the pins rise, and in
+simulation the readies rise by the fourth edge (run 029).
 
 While either reset is in effect both pointers of the capture FIFO are held at 0 and
 the input readies stay low. A transfer that completes at the first edge after a pin

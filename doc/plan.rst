@@ -321,7 +321,7 @@ Cycle budgets
    * - CG iteration, core cycles
      - ``4096 / LANES + 190``
      - product ``64 * ceil(64 / LANES)`` plus a tail of 124 cycles in the scalar unit
-       and 10 to 17 in the array: 1,541 at three lanes
+       and 9 to 16 in the array: 1,541 at three lanes, 773 at seven (run 029)
    * - Pass-through, sample cycles
      - 6
      - 4 in both modes and across a switch
@@ -346,8 +346,8 @@ terms and the final sum, the reciprocal of ``p'q``, ``alpha``, the residual swee
 first broadcast ``p_0``.
 
 At six lanes a full update of 1,024 samples and 32 iterations takes about
-``1027 * 1.017 ns`` of capture, ``1024 * 342`` cycles of build and ``32 * 834``
-cycles of CG, about 0.33 ms.
+``1027 * 1.017 ns`` of capture, ``1024 * 342`` cycles of build and ``32 * 840``
+cycles of CG, about 0.32 ms (``PERF_UPDATE`` 378,700 cycles in run 029).
 
 The bench measures ``FIGURE lanes``, ``FIGURE gram_cycles_per_sample`` (core cycles
 from one sample's first Gram read to the next's, the worst in the run),
