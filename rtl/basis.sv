@@ -104,6 +104,16 @@ module dpd_basis
     .error       (error)
   );
 
+  // Round a complex term by 2^5 for the build, so that the Gram matrix is that of the rounded
+  // terms with exact products and stays positive semi-definite at any signal level.
+  function automatic logic [31:0] build_term(input logic [31:0] value);
+    logic signed [16:0] re;
+    logic signed [16:0] im;
+    re = (17'(signed'(value[15:0])) + 17'sd16) >>> 5;
+    im = (17'(signed'(value[31:16])) + 17'sd16) >>> 5;
+    return {im[15:0], re[15:0]};
+  endfunction
+
   // Current terms: memory taps shift, tap 0 and crosstalk load from the job
   logic [TERMS-1:0][31:0] current;
   logic [35:0]            current_error;
@@ -118,11 +128,11 @@ module dpd_basis
           current[BASE+2] <= current[BASE+1];
           current[BASE+1] <= current[BASE];
           if (order == 0)
-            current[BASE] <= job_x[32*beam +: 32];
+            current[BASE] <= build_term(job_x[32*beam +: 32]);
           else if (order == 1)
-            current[BASE] <= cubic[beam];
+            current[BASE] <= build_term(cubic[beam]);
           else
-            current[BASE] <= quintic[beam];
+            current[BASE] <= build_term(quintic[beam]);
         end
       end
     end
@@ -130,7 +140,8 @@ module dpd_basis
 
   always_ff @(posedge clk) begin
     if (term_shift) begin
-      current[63:48] <= crosstalk;
+      for (int term = 0; term < 16; term++)
+        current[48+term] <= build_term(crosstalk[term]);
       current_error <= error;
     end
   end

@@ -60,9 +60,9 @@ module dpd_correlation (
   logic               split_first;
   logic               split_last;
   logic [11:0]        split_low [0:1];
-  logic [11:0]        split_high [0:1];
-  logic [7:0]         split_top [0:1];
-  logic [1:0]         split_tail [0:1];
+  logic [6:0]         split_high [0:1];
+  logic [6:0]         split_top [0:1];
+  logic [6:0]         split_tail [0:1];
 
   logic               round_valid;
   logic [5:0]         round_index;
@@ -139,8 +139,8 @@ module dpd_correlation (
     pair_first <= slice_first;
     pair_last <= slice_last;
     for (int part = 0; part < 3; part++) begin
-      pair_re[part] <= 24'(slice_re_re[part]) + 24'(slice_im_im[part]) + ((part == 0) ? 24'sd512 : 24'sd0);
-      pair_im[part] <= 24'(slice_re_im[part]) - 24'(slice_im_re[part]) + ((part == 0) ? 24'sd512 : 24'sd0);
+      pair_re[part] <= 24'(slice_re_re[part]) + 24'(slice_im_im[part]) + ((part == 0) ? 24'sd16 : 24'sd0);
+      pair_im[part] <= 24'(slice_re_im[part]) - 24'(slice_im_re[part]) + ((part == 0) ? 24'sd16 : 24'sd0);
     end
   end
 
@@ -165,7 +165,8 @@ module dpd_correlation (
   assign r_rd_en = merge_valid;
   assign r_rd_addr = merge_index;
 
-  // conj(phi) * e, rounded by 2^10, with the wide adds split over two stages each
+  // Round conj(phi) * e by 2^5, a tie to even, so that the rounding adds no bias to the correlation.
+  // The wide adds are split over two stages each.
   assign full_high[0] = merge_re_high;
   assign full_high[1] = merge_im_high;
   assign full_low[0] = merge_re_low;
@@ -184,9 +185,9 @@ module dpd_correlation (
     split_last <= merge_last;
     for (int part = 0; part < 2; part++) begin
       split_low[part] <= {1'b0, full_high[part][10:0]} + {1'b0, full_low[part][22:12]};
-      split_high[part] <= full_high[part][22:11];
-      split_top[part] <= full_low[part][30:23];
-      split_tail[part] <= full_low[part][11:10];
+      split_high[part] <= full_high[part][17:11];
+      split_top[part] <= full_low[part][29:23];
+      split_tail[part] <= {full_low[part][11:6], full_low[part][5] && (full_low[part][4:0] != 5'd0)};
     end
   end
 
@@ -202,7 +203,7 @@ module dpd_correlation (
     round_index <= split_index;
     round_last <= split_last;
     for (int part = 0; part < 2; part++)
-      rounded[part] <= {split_high[part] + 12'(signed'(split_top[part])) + 12'(split_low[part][11]),
+      rounded[part] <= {split_high[part] + split_top[part] + 7'(split_low[part][11]),
                         split_low[part][10:0], split_tail[part]};
     stored <= split_first ? 64'd0 : r_rd_data;
   end

@@ -80,7 +80,6 @@ module dpd_lane
   logic [3:0][ENTRY_W-1:0] l0_a;
   logic [3:0][P18_W-1:0]   l0_b;
   logic                    l0_valid;
-  logic                    l0_build;
   logic [1:0]              l0_negate;
   logic                    l0_first;
   logic                    l0_last;
@@ -93,7 +92,6 @@ module dpd_lane
       l0_valid <= !term_valid && product_valid;
     l0_a <= operand_a;
     l0_b <= operand_b;
-    l0_build <= term_valid;
     l0_negate <= negate;
     l0_first <= product_first;
     l0_last <= product_last;
@@ -122,10 +120,10 @@ module dpd_lane
     end
   end
 
-  // Add back a for a subtracted product, with the build's rounding bias
+  // Add back a for a subtracted product
   for (genvar pair = 0; pair < 2; pair++) begin : g_offset
     always_ff @(posedge clk)
-      m1_offset[pair] <= (l0_negate[pair] ? SUM_W'($signed(l0_a[2*pair+1])) : '0) + (l0_build ? SUM_W'(512) : '0);
+      m1_offset[pair] <= l0_negate[pair] ? SUM_W'($signed(l0_a[2*pair+1])) : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -230,9 +228,9 @@ module dpd_lane
     m3_own <= m2_own;
   end
 
-  // rnd(P, 10) for the Gram store
-  assign build_re = sum_re[32:10];
-  assign build_im = sum_im[32:10];
+  // Exact product of the rounded build terms for the Gram store
+  assign build_re = sum_re[22:0];
+  assign build_im = sum_im[22:0];
 
   // Accumulate the row, hold it and p_i for the drain
   logic [ACC_W-1:0] acc_re;

@@ -797,6 +797,7 @@ module dpd_estimator_tb;
   string case_long          = "n1024_d40";
   string case_two_updates   = "n256_two_updates";
   string case_cancellation  = "n128_cancellation";
+  string case_low_level     = "n256_low_level";
 
   logic [63:0] vector_a[64];
   bit          switch_requested;
@@ -868,6 +869,9 @@ module dpd_estimator_tb;
     if (worst_b != worst_a)
       fail("pass-through latency differs between the modes");
     run_case(case_short_32, 0, 1'b1);
+
+    // Fit a capture at about -28 dBFS a beam, where the third-order build terms round to zero
+    run_case(case_low_level, 0, 1'b1);
     traffic(1'b1, 10, 30);
     wait_root(600);
     traffic(1'b1, 0, 0);
