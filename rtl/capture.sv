@@ -34,6 +34,7 @@ module dpd_capture (
   logic         read_rst;
   logic         start_toggle;
   logic         overflow_toggle;
+  logic         front_reset;
 
   logic         ref_push;
   logic [127:0] ref_push_data;
@@ -84,6 +85,7 @@ module dpd_capture (
     .obs_push_data   (obs_push_data),
     .obs_full        (obs_full),
     .overflow_toggle (overflow_toggle),
+    .reset_seen      (front_reset),
     .hist_data       (hist_data)
   );
 
@@ -132,6 +134,7 @@ module dpd_capture (
     .cap_overflow    (cap_overflow),
     .start_toggle    (start_toggle),
     .overflow_toggle (overflow_toggle),
+    .front_reset     (front_reset),
     .ref_empty       (ref_empty),
     .ref_data        (ref_data),
     .ref_pop         (ref_pop),

@@ -23,6 +23,7 @@ module dpd_capture_front (
   output logic [127:0] obs_push_data,
   input  logic         obs_full,
   output logic         overflow_toggle,
+  output logic         reset_seen,
 
   output logic [383:0] hist_data
 );
@@ -57,6 +58,11 @@ module dpd_capture_front (
 
   // Hold the capture idle and the observation ready low while either reset is in effect.
   assign front_rst = smp_rst || core_rst_smp;
+
+  // Report the reset to the core, which starts no capture until it has seen the reset end here
+  always_ff @(posedge clk) begin
+    reset_seen <= front_rst;
+  end
 
   // observation pins
   assign s_obs_tready = obs_ready && !front_rst;

@@ -12,6 +12,7 @@ module dpd_capture_store (
 
   output logic         start_toggle,
   input  logic         overflow_toggle,
+  input  logic         front_reset,
 
   input  logic         ref_empty,
   input  logic [127:0] ref_data,
@@ -44,6 +45,8 @@ module dpd_capture_store (
   logic        overflow_seen;
   logic        overflow_prev;
   logic        overflow_event;
+  logic        front_reset_seen;
+  logic        reset_view;
   logic        complete;
   logic [1:0]  rd_bank_early;
 
@@ -61,6 +64,17 @@ module dpd_capture_store (
   end
 
   assign overflow_event = (overflow_seen != overflow_prev) && !read_rst;
+
+  // Abandon a start that meets a sample reset in either domain's copy, without sending it, so that
+  // the sample side never arms a capture that the core has given up. A reset that begins after the
+  // start reaches the core while the capture is active and abandons it there.
+  dpd_sync2 u_front_reset_sync (
+    .clk (clk),
+    .d   (front_reset),
+    .q   (front_reset_seen)
+  );
+
+  assign reset_view = smp_rst_core || front_reset_seen;
 
   // Pop every word. Outside a capture the words are left over from an abandoned one and are
   // dropped.
@@ -81,7 +95,10 @@ module dpd_capture_store (
     end else begin
       cap_done <= 1'b0;
       cap_abort <= 1'b0;
-      if (cap_start) begin
+      if (cap_start && reset_view) begin
+        cap_abort <= 1'b1;
+        cap_overflow <= 1'b0;
+      end else if (cap_start) begin
         active <= 1'b1;
         start_toggle <= !start_toggle;
         cap_overflow <= 1'b0;

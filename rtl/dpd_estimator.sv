@@ -186,6 +186,7 @@ module dpd_estimator
   dpd_sequencer u_seq (
     .clk           (clk_core),
     .rst           (core_rst),
+    .smp_rst       (smp_rst_core),
     .s_cfg_data    (s_cfg_data),
     .s_cfg_valid   (s_cfg_valid),
     .s_cfg_ready   (s_cfg_ready),

@@ -4,6 +4,7 @@ module dpd_sequencer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        smp_rst,
 
   input  logic [31:0] s_cfg_data,
   input  logic        s_cfg_valid,
@@ -73,6 +74,7 @@ module dpd_sequencer
   logic        event_valid;
   logic [31:0] event_word;
   logic [4:1]  event_pending;
+  logic [4:1]  event_due;
   logic [3:0]  event_code;
   logic [19:0] event_arg;
 
@@ -85,6 +87,7 @@ module dpd_sequencer
   logic [31:0] perf_cg_reg;
   logic [31:0] perf_update;
   logic        last_aborted;
+  logic        last_overflow;
   logic        last_early;
   logic [7:0]  last_applied;
 
@@ -108,7 +111,7 @@ module dpd_sequencer
   logic        drained_core;
 
   assign send_running = send_busy || identity_running;
-  assign status = {last_applied, last_early, last_aborted, cap_overflow, send_running, sel_current, paused, switch_running, update_running};
+  assign status = {last_applied, last_early, last_aborted, last_overflow, send_running, sel_current, paused, switch_running, update_running};
 
   // packets and registers
   dpd_packet_decoder u_decoder (
@@ -145,11 +148,15 @@ module dpd_sequencer
     .load_wr_data    (load_wr_data)
   );
 
-  // Send one event a cycle, the lowest code first when several become due together.
+  // Queue an event in the cycle in which the state that it reports becomes visible, so that no
+  // response decided on that state goes ahead of it. One event leaves a cycle, the lowest code
+  // first when several fall due together.
+  assign event_due = event_pending | {identity_done, switch_done, update_aborted, update_done};
+
   always_comb begin
     event_code = 4'd0;
     for (int code = 4; code >= 1; code--) begin
-      if (event_pending[code]) begin
+      if (event_due[code]) begin
         event_code = code[3:0];
       end
     end
@@ -165,21 +172,7 @@ module dpd_sequencer
       event_pending <= 4'd0;
     end else begin
       for (int code = 1; code <= 4; code++) begin
-        if (event_code == code[3:0]) begin
-          event_pending[code] <= 1'b0;
-        end
-      end
-      if (update_done) begin
-        event_pending[EV_UPDATE_DONE] <= 1'b1;
-      end
-      if (update_aborted) begin
-        event_pending[EV_UPDATE_ABORTED] <= 1'b1;
-      end
-      if (switch_done) begin
-        event_pending[EV_SWITCH_DONE] <= 1'b1;
-      end
-      if (identity_done) begin
-        event_pending[EV_READY] <= 1'b1;
+        event_pending[code] <= event_due[code] && (event_code != code[3:0]);
       end
     end
   end
@@ -212,6 +205,7 @@ module dpd_sequencer
     .cap_start        (cap_start),
     .cap_done         (cap_done),
     .cap_abort        (cap_abort),
+    .cap_overflow     (cap_overflow),
     .build_start      (build_start),
     .build_done       (build_done),
     .perf_gram_in     (perf_gram),
@@ -230,6 +224,7 @@ module dpd_sequencer
     .update_aborted   (update_aborted),
     .identity_done    (identity_done),
     .last_aborted     (last_aborted),
+    .last_overflow    (last_overflow),
     .last_early       (last_early),
     .last_applied     (last_applied),
     .updates          (updates),
@@ -286,6 +281,7 @@ module dpd_sequencer
   dpd_switch_control u_switch (
     .clk             (clk),
     .rst             (rst),
+    .smp_rst         (smp_rst),
     .switch_request  (switch_request),
     .switch_target   (switch_target),
     .resume_request  (resume_request),

@@ -2,6 +2,7 @@
 module dpd_switch_control (
   input  logic clk,
   input  logic rst,
+  input  logic smp_rst,
 
   input  logic switch_request,
   input  logic switch_target,
@@ -32,14 +33,23 @@ module dpd_switch_control (
   state_t state;
   logic   resume_pending;
   logic   target_running;
+  logic   rst_both;
+
+  // The neighbours may be on either clock from the SWITCH response until RESUME, so the sequence
+  // is reset only when the select is, with both resets in effect. A core reset alone holds it
+  // where it is until the reset ends, and the hold stays on the sample domain throughout.
+  assign rst_both = rst && smp_rst;
 
   assign switch_running = (state != IDLE) && (state != PAUSED);
   assign paused = state == PAUSED;
   assign target_running = sel_target ? (gate_b_on && !gate_a_on) : (gate_a_on && !gate_b_on);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_both) begin
       state <= IDLE;
+      sel_write <= 1'b0;
+      switch_done <= 1'b0;
+    end else if (rst) begin
       sel_write <= 1'b0;
       switch_done <= 1'b0;
     end else begin
@@ -92,9 +102,9 @@ module dpd_switch_control (
   // After a resume, keep the hold low until the sample domain is seen to leave the drained state,
   // so that a quick second switch never reads the drained flag of the first.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_both) begin
       resume_pending <= 1'b1;
-    end else if ((state == PAUSED) && resume_request && !switch_request) begin
+    end else if ((state == PAUSED) && resume_request && !switch_request && !rst) begin
       resume_pending <= 1'b1;
     end else if (!drained) begin
       resume_pending <= 1'b0;
@@ -102,7 +112,7 @@ module dpd_switch_control (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_both) begin
       hold <= 1'b0;
     end else begin
       hold <= ((state == DRAIN) && !resume_pending) || (state == SELECT) || (state == WAIT_GATES) || (state == PAUSED);

@@ -11,6 +11,7 @@ module dpd_update_control (
   output logic        cap_start,
   input  logic        cap_done,
   input  logic        cap_abort,
+  input  logic        cap_overflow,
 
   output logic        build_start,
   input  logic        build_done,
@@ -35,6 +36,7 @@ module dpd_update_control (
   output logic        identity_done,
 
   output logic        last_aborted,
+  output logic        last_overflow,
   output logic        last_early,
   output logic [7:0]  last_applied,
   output logic [31:0] updates,
@@ -152,6 +154,7 @@ module dpd_update_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       last_aborted <= 1'b0;
+      last_overflow <= 1'b0;
       last_early <= 1'b0;
       last_applied <= 8'd0;
       updates <= 32'd0;
@@ -166,8 +169,11 @@ module dpd_update_control (
       perf_gram <= perf_gram_held;
       perf_cg <= perf_cg_held;
       perf_update <= update_cycles;
+    end else if ((state == IDLE) && start_update) begin
+      last_overflow <= 1'b0;
     end else if ((state == CAPTURE) && !cap_done && cap_abort) begin
       last_aborted <= 1'b1;
+      last_overflow <= cap_overflow;
       last_early <= 1'b0;
       last_applied <= 8'd0;
     end
