@@ -121,7 +121,7 @@ foreach entry $memory_pins {
 # Find each memory's launching registers and the tree net to tap: the lowest net above the nearest
 # register whose arrival, with the memory's own buffer, lies the lead ahead of the earliest of them
 set dbu [$block getDbUnitsPerMicron]
-set buffer_estimate 25.0
+set buffer_estimate 65.0
 set memory_taps [dict create]
 dict for {name entries} $memory_leaves {
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
@@ -157,8 +157,22 @@ dict for {name entries} $memory_leaves {
     dict set memory_taps $name [list $ancestors $level $target $earliest $launching]
 }
 
-# Hang each memory's clock pins on its tap through a buffer of its own, placed beside the nearest
-# register
+# Location of the cell that drives a tree net, in microns
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lassign [[$iterm getInst] getLocation] x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    error "cts: no driver on [$net getName]"
+}
+
+# Hang each memory's clock pins on its tap through two buffers of its own: one beside the nearest
+# register, and one beside the tap's driver that drives the wire between them. The tap then carries
+# a short stub alone. Wires from shared taps straight to buffers beside the memories made those taps
+# late for every memory on them, so a move up the tree could make the memories later.
 set memory_buffers [dict create]
 dict for {name entries} $memory_leaves {
     lassign [dict get $memory_taps $name] ancestors level
@@ -168,8 +182,10 @@ dict for {name entries} $memory_leaves {
     }
     set pins [lmap entry $entries {get_pins $name/[[[lindex $entry 0] getMTerm] getName]}]
     lassign [[lindex $entries 0 1] getLocation] x y
-    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins -buffer_name memory_clock \
+    set local [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins -buffer_name memory_clock \
         -net_name memory_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [list [get_pins [$local getName]/A]] \
+        -buffer_name memory_clock -net_name memory_clock -location [driver_location $tap]]
     dict set memory_buffers $name $buffer
 }
 
@@ -184,9 +200,12 @@ for {set round 0} {$round < 6} {incr round} {
             continue
         }
         incr level
-        set input [[dict get $memory_buffers $name] findITerm A]
+        set buffer [dict get $memory_buffers $name]
+        set input [$buffer findITerm A]
         $input disconnect
         $input connect [lindex $ancestors $level 0]
+        lassign [driver_location [lindex $ancestors $level 0]] x y
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         dict set memory_taps $name [list $ancestors $level $target $earliest $launching]
         incr moved
     }
