@@ -305,7 +305,9 @@ out-of-range value while an update runs is therefore answered ``BUSY``, and a ma
 
 A response is offered from the edge after its packet's last word is taken, behind any
 event already waiting. Words leave in the order they are made, and an event and a response
-made in the same cycle leave event first. Events that fall due in the same cycle leave one
+made in the same cycle leave event first. An event is made in the cycle in which ``STATUS``
+first shows the change that it reports, so a response decided on the new state leaves after
+it. Events that fall due in the same cycle leave one
 a cycle, lowest code first, so ``SWITCH_DONE`` goes ahead of a ``READY`` due with it. At
 most one event of each code waits; a second one of the same code before the first leaves
 is not possible in normal operation, since each needs a new packet. ``s_cfg_ready``
@@ -382,8 +384,9 @@ Registers
      - Core cycles of the last completed update, from the edge that takes the ``START``
        packet to the edge that takes the last coefficient, less 2
 
-All registers return to their reset values on a core reset, except ``STATUS`` bit 3,
-which follows the clock select (reset only when both resets are in effect).
+All registers return to their reset values on a core reset, except ``STATUS`` bits 1 to 3.
+Bits 1 and 2 follow the clock-switch sequence and bit 3 the clock select, and both are reset
+only when both resets are in effect.
 
 Requests that meet
 ------------------
@@ -428,6 +431,14 @@ Requests that meet
        or not (run 029).
    * - A sample reset during the build, CG or send
      - No effect on the update
+   * - ``START`` pending or taken while a sample reset is in effect
+     - ``OK``. The update ends with ``UPDATE_ABORTED``, or, if the reset has ended in both
+       domains when the start leaves the core domain, its capture begins after the sample
+       domain leaves reset. A later ``START`` is unaffected.
+   * - A core reset during a switch or the pause
+     - The sequence halts while the reset is in effect and then goes on. A running
+       sequence ends with ``SWITCH_DONE``, before or after ``READY``, and the pause lasts
+       until ``RESUME``. The sample handshakes stay stopped until ``RESUME``.
 
 Coefficient stream
 ------------------
@@ -483,11 +494,13 @@ fourth. Outputs change only on clock edges.
      - Core domain
      - Sample domain
    * - ``core_rst_n`` alone
-     - Registers to reset values, ``x`` reloaded with the identity vector and sent,
-       then ``READY``. ``s_cfg_ready``, ``m_cfg_valid`` and ``m_coef_valid`` are low
-       from the first core edge.
+     - Registers to reset values, except ``STATUS`` bits 1 to 3, ``x`` reloaded with the
+       identity vector and sent, then ``READY``. ``s_cfg_ready``, ``m_cfg_valid`` and
+       ``m_coef_valid`` are low from the first core edge.
      - Input readies low while the core reset is in effect; the pass-through keeps
-       its beats and delivers them. The sample clock select does not move.
+       its beats and delivers them. The sample clock select does not move. During a
+       switch or the pause, the sample handshakes stay stopped until ``RESUME``, and
+       ``STATUS`` bits 1 to 3 show the sequence's state and the clock in use.
    * - ``smp_rst_n`` alone
      - A capture in progress is abandoned (``UPDATE_ABORTED``); otherwise no effect.
      - Pass-through stages emptied (held beats are lost), input readies and
