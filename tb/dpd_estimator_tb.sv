@@ -182,6 +182,7 @@ module dpd_estimator_tb;
   logic root_switching = 1'b0;
   bit   inputs_closed  = 1'b0;
   bit   pause_expected = 1'b0;
+  string closed_when   = "during a clock switch";
 
   reset_checker u_core_reset (
     .clk      (core_clk),
@@ -267,9 +268,9 @@ module dpd_estimator_tb;
   // Keep the sample handshakes stopped through a switch
   always @(s_ref_tready or s_obs_tready or m_ref_tvalid or inputs_closed or pause_expected) begin
     if (checking && inputs_closed && (s_ref_tready !== 1'b0 || s_obs_tready !== 1'b0))
-      fail("input ready high during a clock switch");
+      fail({"input ready high ", closed_when});
     if (checking && pause_expected && m_ref_tvalid !== 1'b0)
-      fail("m_ref_tvalid high during the pause");
+      fail({"m_ref_tvalid high ", closed_when == "during a clock switch" ? "during the pause" : closed_when});
   end
 
   // Scan outputs stay 0 in functional use
@@ -703,6 +704,164 @@ module dpd_estimator_tb;
     u_config.command(RESUME, 20'd0, OK);
   endtask
 
+  // Wait for the input readies to fall after SWITCH, then hold them to low
+  task automatic close_inputs(output bit closed);
+    int count = 0;
+    while (s_obs_tready !== 1'b0 && count < 20000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    closed = s_obs_tready === 1'b0;
+    if (!closed)
+      fail("the input readies never fell after SWITCH");
+    else
+      inputs_closed = 1'b1;
+  endtask
+
+  // Move the neighbours one at a time, each on its own clock
+  task automatic move_neighbours(input bit target);
+    precoder_select_b = target;
+    wait_root(3);
+    actuator_select_b = target;
+    wait_root(5);
+    receiver_select_b = target;
+    wait_root(6);
+  endtask
+
+  // Every reference beat taken since the scoreboard was last empty must have left once, in order
+  task automatic check_all_left(input string when, input int unsigned errors_before);
+    u_precoder.filler = 1'b0;
+    wait_precoder_idle();
+    wait_root(20);
+    if (u_actuator.expected_data.size() != 0) begin
+      fail($sformatf("%0d accepted reference beats never left %s", u_actuator.expected_data.size(), when));
+      u_actuator.expected_data.delete();
+      u_actuator.expected_time.delete();
+      u_actuator.head_seen = 1'b0;
+    end
+    if (u_actuator.errors != errors_before)
+      fail($sformatf("%0d reference beats lost, repeated or changed on m_ref %s", u_actuator.errors - errors_before, when));
+    u_actuator.clear_latency();
+  endtask
+
+  // A core reset in the pause: the block stays paused on the new clock until RESUME
+  task automatic core_reset_in_pause();
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned ref_taken;
+    int unsigned obs_taken;
+    int unsigned errors_before;
+    int          worst;
+    bit          closed;
+    $display("bench: core reset in the pause on smp_b_clk, neighbours still on smp_a_clk");
+    traffic(1'b1, 0, 0);
+    wait_root(50);
+    errors_before = u_actuator.errors;
+    request_switch(1'b1);
+    close_inputs(closed);
+    u_config.wait_event(SWITCH_DONE, 20000, argument);
+    pause_expected = 1'b1;
+    root_select_b  = 1'b1;
+    wait_root(2);
+    root_switching = 1'b0;
+    ref_taken = u_precoder.accepted;
+    obs_taken = u_receiver.accepted;
+
+    closed_when = "after a core reset in the pause, before RESUME";
+    pulse_reset(1'b1, 1'b0, 10.0);
+    expect_ready("a core reset in the pause");
+    u_config.read_register(STATUS, status);
+    if (status !== 32'h0000_000C)
+      fail($sformatf("STATUS %h after a core reset in the pause on smp_b_clk, expected 0000000c", status));
+    wait_root(30);
+    no_event(SWITCH_DONE, "after a core reset in the pause");
+    if (u_precoder.accepted != ref_taken || u_receiver.accepted != obs_taken)
+      fail($sformatf("%0d reference and %0d observation beats taken after a core reset in the pause, before RESUME",
+                     u_precoder.accepted - ref_taken, u_receiver.accepted - obs_taken));
+
+    // Neighbours follow, then RESUME
+    move_neighbours(1'b1);
+    resume();
+    closed_when = "during a clock switch";
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode B after a core reset in the pause", worst);
+    check_all_left("after a core reset in the pause", errors_before);
+    traffic(1'b1, 0, 0);
+    $display("bench: core reset in the pause done");
+  endtask
+
+  // A core reset a few core cycles after the input readies fall: the switch goes on to SWITCH_DONE
+  task automatic core_reset_in_switch(input int delay);
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned ref_taken;
+    int unsigned obs_taken;
+    int unsigned errors_before;
+    int          worst;
+    bit          closed;
+    longint      done_at;
+    $display("bench: core reset %0d core cycles after the readies fall in a switch to smp_b_clk", delay);
+    traffic(1'b0, 0, 0);
+    wait_precoder_idle();
+    wait_root(12);
+    errors_before = u_actuator.errors;
+    request_switch(1'b1);
+    close_inputs(closed);
+    pause_expected = 1'b1;
+    ref_taken = u_precoder.accepted;
+    obs_taken = u_receiver.accepted;
+    closed_when = "after a core reset during the switch, before RESUME";
+    wait_core(delay);
+    pulse_reset(1'b1, 1'b0, 10.0);
+    expect_ready($sformatf("a core reset %0d core cycles into a switch", delay));
+
+    // STATUS may still show the switch running, or else the pause after SWITCH_DONE
+    u_config.read_register(STATUS, status);
+    done_at = event_arrival(SWITCH_DONE);
+    if (status == 32'h0000_000C) begin
+      if (done_at < 0 || done_at > u_config.last_response_cycle)
+        fail("STATUS 0000000c after a core reset in a switch left before SWITCH_DONE");
+    end else if (status != 32'h0000_0002 && status != 32'h0000_000A) begin
+      fail($sformatf("STATUS %h after a core reset in a switch to smp_b_clk, expected 00000002 or 0000000a while it runs", status));
+    end
+    u_config.wait_event(SWITCH_DONE, 2000, argument);
+    if (!u_config.event_found) begin
+      fail($sformatf("no SWITCH_DONE after a core reset %0d core cycles into a switch", delay));
+      u_config.read_register(STATUS, status);
+      root_select_b = status[3];
+      select_neighbours(status[3]);
+      wait_root(20);
+      root_switching = 1'b0;
+      inputs_closed  = 1'b0;
+      pause_expected = 1'b0;
+    end else begin
+      if (argument[0] != 1'b1)
+        fail($sformatf("SWITCH_DONE reports clock %0d after a core reset in a switch to smp_b_clk", argument[0]));
+      u_config.read_register(STATUS, status);
+      if (status !== 32'h0000_000C)
+        fail($sformatf("STATUS %h in the pause after a core reset in a switch, expected 0000000c", status));
+      root_select_b = 1'b1;
+      wait_root(2);
+      root_switching = 1'b0;
+      wait_root(20);
+      if (u_precoder.accepted != ref_taken || u_receiver.accepted != obs_taken)
+        fail($sformatf("%0d reference and %0d observation beats taken after a core reset in a switch, before RESUME",
+                       u_precoder.accepted - ref_taken, u_receiver.accepted - obs_taken));
+      move_neighbours(1'b1);
+    end
+    resume();
+    closed_when = "during a clock switch";
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode B after a core reset in a switch", worst);
+    check_all_left("after a core reset in a switch", errors_before);
+
+    // Back to mode A for the next trial
+    traffic(1'b1, 0, 0);
+    clock_switch(1'b0);
+  endtask
+
   task automatic print_figures();
     if (lanes > 0)
       $display("FIGURE lanes %0d", lanes);
@@ -806,6 +965,14 @@ module dpd_estimator_tb;
     for (int i = 0; i < 64; i++)
       vector[i] = {$urandom(), $urandom()};
   endtask
+
+  // Core cycle at which an event of this code arrived, or -1 while none waits in the queue
+  function automatic longint event_arrival(input logic [3:0] code);
+    foreach (u_config.events[i])
+      if (u_config.events[i][27:24] == code)
+        return u_config.event_cycles[i];
+    return -1;
+  endfunction
 
   task automatic no_event(input logic [3:0] code, input string when);
     if (u_config.count_events(code) != 0) begin
@@ -965,6 +1132,8 @@ module dpd_estimator_tb;
     print_figures();
   endtask
 
+  int switch_reset_delays[4] = '{0, 2, 5, 8};
+
   // Core reset alone in mode B: the sample clock stays, the update is lost
   task automatic test_reset_core();
     int          worst_b;
@@ -974,7 +1143,10 @@ module dpd_estimator_tb;
     logic [31:0] status;
     power_up();
     read_lanes();
-    clock_switch(1'b1);
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode A", worst);
+    core_reset_in_pause();
     traffic(1'b1, 10, 0);
     wait_root(100);
     check_latency("in mode B", worst_b);
@@ -1033,6 +1205,11 @@ module dpd_estimator_tb;
     run_case(case_short, 0, 1'b0);
     settle_traffic();
     check_latency("at the end", worst);
+
+    // Core reset at several points of a switch from smp_a_clk to smp_b_clk
+    clock_switch(1'b0);
+    foreach (switch_reset_delays[i])
+      core_reset_in_switch(switch_reset_delays[i]);
     print_figures();
   endtask
 
