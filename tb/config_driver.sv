@@ -67,12 +67,18 @@ module config_driver (
     out_ready_sampled = m_cfg_ready;
   end
 
+  // Cycles at which words are taken, kept only on request
+  bit          log_takes = 1'b0;
+  longint      take_log[$];
+
   // Send queued words back to back
   always @(posedge core_clk) begin
     cycle++;
     if (s_cfg_valid && ready_sampled) begin
       taken++;
       last_taken_cycle = cycle;
+      if (log_takes)
+        take_log.push_back(cycle);
     end
     #0.05;
     if (s_cfg_valid && ready_sampled)
@@ -126,10 +132,12 @@ module config_driver (
     m_cfg_ready = !stall && ($urandom_range(99) >= stall_percent);
   end
 
-  // Packets wait here for the one process that sends them and takes their responses
+  // Packets wait here for the one process that sends them and takes their responses. A request
+  // holds one packet, or several sent back to back.
   logic [31:0] request_headers[$];
   int          request_lengths[$];
   logic [31:0] request_words[$];
+  int          request_packets[$];
   int unsigned requests = 0;
   int unsigned completed = 0;
   logic [3:0]  result_status[int unsigned];
@@ -146,6 +154,7 @@ module config_driver (
     foreach (payload[i])
       request_words.push_back(payload[i]);
     payload.delete();
+    request_packets.push_back(1);
     while (completed <= ticket)
       @(posedge core_clk);
     #0.2;
@@ -154,67 +163,109 @@ module config_driver (
     last_response_cycle = result_cycle[ticket];
   endtask
 
+  // Send packets without payload back to back, then take their responses in order
+  task automatic transact_burst(input logic [31:0] headers[$], output logic [3:0] statuses[$],
+                                output logic [31:0] data[$], output longint cycles[$]);
+    int unsigned ticket;
+    ticket = requests;
+    requests += headers.size();
+    foreach (headers[i]) begin
+      request_headers.push_back(headers[i]);
+      request_lengths.push_back(0);
+    end
+    request_packets.push_back(headers.size());
+    while (completed < ticket + headers.size())
+      @(posedge core_clk);
+    #0.2;
+    statuses.delete();
+    data.delete();
+    cycles.delete();
+    for (int i = 0; i < headers.size(); i++) begin
+      statuses.push_back(result_status[ticket + i]);
+      data.push_back(result_data[ticket + i]);
+      cycles.push_back(result_cycle[ticket + i]);
+    end
+    last_response_cycle = cycles[$];
+  endtask
+
   initial begin
     logic [31:0] header;
     logic [31:0] response;
     logic [3:0]  status;
     logic [31:0] data;
     int unsigned expected_taken;
+    int unsigned taken_then;
     int          length;
     int          count;
+    int          packets;
+    logic [31:0] headers[$];
+    int unsigned last_words[$];
     forever begin
-      while (request_headers.size() == 0)
+      while (request_packets.size() == 0)
         @(posedge core_clk);
       #0.1;
-      header = request_headers.pop_front();
-      length = request_lengths.pop_front();
-      status = 4'hF;
-      data   = '0;
+      packets = request_packets.pop_front();
       if (responses.size() != 0) begin
         fail($sformatf("%0d responses without a packet, first %h", responses.size(), responses[0]));
         responses.delete();
         response_cycles.delete();
         response_taken.delete();
       end
-      expected_taken = taken + 1 + length + words.size() + (s_cfg_valid ? 1 : 0);
-      words.push_back(header);
-      repeat (length)
-        words.push_back(request_words.pop_front());
-
-      count = 0;
-      while (responses.size() == 0 && count <= timeout_cycles) begin
-        @(posedge core_clk);
-        count++;
+      expected_taken = taken + words.size() + (s_cfg_valid ? 1 : 0);
+      headers.delete();
+      last_words.delete();
+      repeat (packets) begin
+        header = request_headers.pop_front();
+        length = request_lengths.pop_front();
+        words.push_back(header);
+        repeat (length)
+          words.push_back(request_words.pop_front());
+        expected_taken += 1 + length;
+        headers.push_back(header);
+        last_words.push_back(expected_taken);
       end
-      #0.1;
-      if (responses.size() == 0) begin
-        fail($sformatf("no response to packet %h", header));
-      end else begin
-        response = responses.pop_front();
-        result_cycle[completed] = response_cycles.pop_front();
-        if (response_taken.pop_front() != expected_taken)
-          fail($sformatf("response %h came before the last word of packet %h was taken", response, header));
-        if (response[27:24] != header[31:28] || response[19:0] != header[19:0])
-          fail($sformatf("response %h does not match packet %h", response, header));
-        status = response[23:20];
 
-        // Take the data word of a read
-        if (header[31:28] == READ && status == 4'd0) begin
-          count = 0;
-          while (read_data.size() == 0 && count <= 1000) begin
-            @(posedge core_clk);
-            count++;
-          end
-          #0.1;
-          if (read_data.size() == 0)
-            fail("no data word after a read response");
-          else
-            data = read_data.pop_front();
+      // Packets sent back to back may be taken before the responses to earlier ones
+      foreach (headers[packet]) begin
+        header = headers[packet];
+        status = 4'hF;
+        data   = '0;
+        count = 0;
+        while (responses.size() == 0 && count <= timeout_cycles) begin
+          @(posedge core_clk);
+          count++;
         end
+        #0.1;
+        if (responses.size() == 0) begin
+          fail($sformatf("no response to packet %h", header));
+        end else begin
+          response = responses.pop_front();
+          result_cycle[completed] = response_cycles.pop_front();
+          taken_then = response_taken.pop_front();
+          if (packets == 1 ? taken_then != last_words[packet] : taken_then < last_words[packet])
+            fail($sformatf("response %h came before the last word of packet %h was taken", response, header));
+          if (response[27:24] != header[31:28] || response[19:0] != header[19:0])
+            fail($sformatf("response %h does not match packet %h", response, header));
+          status = response[23:20];
+
+          // Take the data word of a read
+          if (header[31:28] == READ && status == 4'd0) begin
+            count = 0;
+            while (read_data.size() == 0 && count <= 1000) begin
+              @(posedge core_clk);
+              count++;
+            end
+            #0.1;
+            if (read_data.size() == 0)
+              fail("no data word after a read response");
+            else
+              data = read_data.pop_front();
+          end
+        end
+        result_status[completed] = status;
+        result_data[completed]   = data;
+        completed++;
       end
-      result_status[completed] = status;
-      result_data[completed]   = data;
-      completed++;
     end
   end
 

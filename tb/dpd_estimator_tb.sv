@@ -1709,6 +1709,255 @@ module dpd_estimator_tb;
     wait_root(30);
   endtask
 
+  // Wait for a core edge that follows an edge of the sample root by 100 to 400 ps, so that a
+  // sequence started there meets the synchronizers at the same phase in every trial
+  task automatic align_to_sample_clock();
+    int count = 0;
+    do begin
+      @(posedge core_clk);
+      #0.001;
+      count++;
+    end while (!($realtime - (root_on_b ? u_edges.b_edge : u_edges.a_edge) >= 0.1 &&
+                 $realtime - (root_on_b ? u_edges.b_edge : u_edges.a_edge) <= 0.4) && count < 200);
+    #0.2;
+  endtask
+
+  // Send packets back to back and note the core cycle at which each header is taken
+  task automatic packet_burst(input logic [31:0] headers[$], output logic [3:0] statuses[$],
+                              output logic [31:0] data[$], output longint cycles[$], output longint taken_at[$]);
+    u_config.take_log.delete();
+    u_config.log_takes = 1'b1;
+    u_config.transact_burst(headers, statuses, data, cycles);
+    u_config.log_takes = 1'b0;
+    taken_at = u_config.take_log;
+  endtask
+
+  function automatic void repeated(input logic [31:0] header, input int count, output logic [31:0] headers[$]);
+    headers.delete();
+    repeat (count)
+      headers.push_back(header);
+  endfunction
+
+  // A response that shows the change an event reports must leave after that event
+  function automatic void expect_after_event(input logic [3:0] code, input string event_name, input longint response_cycle,
+                                             input longint header_cycle, input string response);
+    longint arrival;
+    arrival = event_arrival(code);
+    if (arrival < 0 || arrival > response_cycle)
+      fail($sformatf("%s (header taken at core cycle %0d) left at cycle %0d, before %s%s", response, header_cycle, response_cycle,
+                     event_name, arrival < 0 ? "" : $sformatf(" at cycle %0d", arrival)));
+  endfunction
+
+  // Check the responses of a burst against one event. A STATUS word shows the new state when it
+  // has any of the bits in new_set set or any of the bits in new_clear clear.
+  task automatic check_burst(input logic [3:0] code, input string event_name, input logic [31:0] headers[$],
+                             input logic [3:0] statuses[$], input logic [31:0] data[$], input longint cycles[$],
+                             input longint taken_at[$], input logic [31:0] new_set, input logic [31:0] new_clear,
+                             input logic [31:0] old_set, input logic [31:0] old_clear, output int earlier, output int later);
+    bit shows_new;
+    earlier = 0;
+    later = 0;
+    foreach (headers[i]) begin
+      shows_new = 1'b0;
+      if (headers[i][31:28] == READ) begin
+        if (statuses[i] != OK)
+          fail($sformatf("READ STATUS answered %0d", statuses[i]));
+        shows_new = (data[i] & new_set) != 0 || (~data[i] & new_clear) != 0;
+        if (shows_new)
+          later++;
+        else if ((data[i] & old_set) == old_set && (~data[i] & old_clear) == old_clear)
+          earlier++;
+        if (shows_new)
+          expect_after_event(code, event_name, cycles[i], taken_at[i], $sformatf("STATUS %h", data[i]));
+      end else begin
+        if (statuses[i] == OK) begin
+          later++;
+          expect_after_event(code, event_name, cycles[i], taken_at[i], $sformatf("%s answered OK", headers[i][31:28] == START ? "START" : "RESUME"));
+        end else if (statuses[i] == BUSY) begin
+          earlier++;
+        end else begin
+          fail($sformatf("packet %h answered %0d", headers[i], statuses[i]));
+        end
+      end
+    end
+    $display("bench: %0d packets taken at cycles %0d to %0d, %0d decided before %s and %0d after it, which arrived at cycle %0d",
+             headers.size(), taken_at[0], taken_at[$], earlier, event_name, later, event_arrival(code));
+    if (earlier == 0 || later == 0)
+      fail($sformatf("the packets did not straddle the change that %s reports", event_name));
+  endtask
+
+  // Release the last word of an update's send two core edges ahead and send one packet whose
+  // header is taken at the edge after the one that takes the word
+  task automatic update_done_order(input logic [31:0] header, output logic [3:0] status, output logic [31:0] data);
+    logic [3:0]  statuses[$];
+    logic [31:0] values[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [31:0] headers[$];
+    logic [19:0] argument;
+    longint      release_cycle;
+    int          count;
+    count = 0;
+    while (!(m_coef_valid === 1'b1 && m_coef_addr == 6'd63) && count < 30000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (count >= 30000) begin
+      fail("the update never offered its last coefficient");
+      return;
+    end
+    @(posedge core_clk);
+    #0.2;
+    release_cycle = u_config.cycle;
+    u_coefficients.hold_last = 1'b0;
+    headers = '{header};
+    packet_burst(headers, statuses, values, cycles, taken_at);
+    status = statuses[0];
+    data   = values[0];
+    if (u_coefficients.last_word_cycle != release_cycle + 2 || taken_at[0] != release_cycle + 3)
+      fail($sformatf("last coefficient taken at cycle %0d and packet %h at %0d, expected %0d and %0d",
+                     u_coefficients.last_word_cycle, header, taken_at[0], release_cycle + 2, release_cycle + 3));
+    $display("bench: last coefficient taken at cycle %0d, packet %h at %0d answered %0d (data %h) at cycle %0d, UPDATE_DONE at %0d",
+             u_coefficients.last_word_cycle, header, taken_at[0], status, data, cycles[0], event_arrival(UPDATE_DONE));
+    if (header[31:28] == START ? status == OK : (data[0] == 1'b0 || data[4] == 1'b0))
+      expect_after_event(UPDATE_DONE, "UPDATE_DONE", cycles[0], taken_at[0],
+                         header[31:28] == START ? "START answered OK" : $sformatf("STATUS %h", data));
+    u_config.wait_event(UPDATE_DONE, 100, argument);
+  endtask
+
+  // A sample reset in a capture while STATUS reads arrive back to back
+  task automatic update_aborted_order(input real fall_after);
+    logic [31:0] headers[$];
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    bit          burst_done;
+    int          earlier;
+    int          later;
+    traffic(1'b1, 0, 0);
+    start_update();
+    wait_root(76);
+    repeated({READ, 8'd0, 12'd0, STATUS}, 16, headers);
+    @(posedge core_clk);
+    #0.2;
+    burst_done = 1'b0;
+    fork
+      begin
+        packet_burst(headers, statuses, data, cycles, taken_at);
+        burst_done = 1'b1;
+      end
+    join_none
+    #(fall_after);
+    pulse_reset(1'b0, 1'b1, 10.0);
+    while (!burst_done)
+      @(posedge core_clk);
+    check_burst(UPDATE_ABORTED, "UPDATE_ABORTED", headers, statuses, data, cycles, taken_at,
+                32'h0, 32'h0000_0001, 32'h0000_0001, 32'h0, earlier, later);
+    u_config.wait_event(UPDATE_ABORTED, 100, argument);
+    settle_traffic();
+  endtask
+
+  // The identity send after a core reset waits on its last word while STATUS reads arrive
+  task automatic ready_order(input int release_after);
+    logic [31:0] headers[$];
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    bit          burst_done;
+    int          earlier;
+    int          later;
+    int          count;
+    int unsigned sends;
+    u_coefficients.hold_last = 1'b1;
+    sends = u_coefficients.sends;
+    pulse_reset(1'b1, 1'b0, 10.0);
+    count = 0;
+    while (!(m_coef_valid === 1'b1 && m_coef_addr == 6'd63) && count < 2000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (count >= 2000)
+      fail("the identity send never offered its last word");
+    repeated({READ, 8'd0, 12'd0, STATUS}, 14, headers);
+    @(posedge core_clk);
+    #0.2;
+    burst_done = 1'b0;
+    fork
+      begin
+        packet_burst(headers, statuses, data, cycles, taken_at);
+        burst_done = 1'b1;
+      end
+    join_none
+    wait_core(release_after);
+    #0.2;
+    u_coefficients.hold_last = 1'b0;
+    while (!burst_done)
+      @(posedge core_clk);
+    check_burst(READY, "READY", headers, statuses, data, cycles, taken_at,
+                32'h0, 32'h0000_0010, 32'h0000_0010, 32'h0, earlier, later);
+    u_config.wait_event(READY, 100, argument);
+    if (u_coefficients.sends != sends + 1)
+      fail("no identity send before READY");
+  endtask
+
+  // The drain of a switch waits on m_ref_tready. STATUS reads or RESUMEs arrive back to back from
+  // a chosen cycle after its release. Any RESUME of a burst may end the pause, so the readies are
+  // held to low only until SWITCH_DONE arrives.
+  task automatic switch_done_order(input logic [31:0] headers[$], input int burst_after);
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    bit          burst_done;
+    int          earlier;
+    int          later;
+    bit          closed;
+    traffic(1'b1, 0, 0);
+    wait_root(20);
+    u_actuator.stall = 1'b1;
+    wait_root(20);
+    request_switch(root_select_b);
+    close_inputs(closed);
+    wait_core(20);
+    if (m_ref_tvalid !== 1'b1)
+      fail("no beat held in the pass-through for the switch");
+    align_to_sample_clock();
+    u_actuator.stall = 1'b0;
+    wait_core(burst_after);
+    #0.2;
+    burst_done = 1'b0;
+    fork
+      begin
+        packet_burst(headers, statuses, data, cycles, taken_at);
+        burst_done = 1'b1;
+      end
+      begin
+        while (event_arrival(SWITCH_DONE) < 0 && !burst_done)
+          @(posedge core_clk);
+        #0.2;
+        if (headers[0][31:28] == RESUME)
+          inputs_closed = 1'b0;
+        else
+          pause_expected = event_arrival(SWITCH_DONE) >= 0;
+      end
+    join_none
+    while (!burst_done)
+      @(posedge core_clk);
+    #0.3;
+    check_burst(SWITCH_DONE, "SWITCH_DONE", headers, statuses, data, cycles, taken_at,
+                32'h0000_0004, 32'h0000_0002, 32'h0000_0002, 32'h0000_0004, earlier, later);
+    u_config.wait_event(SWITCH_DONE, 100, argument);
+    root_switching = 1'b0;
+    if (headers[0][31:28] == READ)
+      resume();
+    settle_traffic();
+  endtask
+
   // Status precedence, events due in one cycle, and a switch right behind RESUME
   task automatic test_orders();
     logic [31:0] data;
@@ -1723,6 +1972,8 @@ module dpd_estimator_tb;
     int          centre;
     int          together;
     int unsigned delivered;
+    logic [31:0] headers[$];
+    logic [3:0]  value_status;
     power_up();
     read_lanes();
     traffic(1'b1, 0, 0);
@@ -1832,6 +2083,43 @@ module dpd_estimator_tb;
     settle_traffic();
     if (u_actuator.delivered == delivered)
       fail("no beat through after the switches");
+
+    // Events against responses that read the state they report, each decided in every cycle
+    // around the change
+    $display("bench: UPDATE_ABORTED against STATUS reads back to back");
+    configure(256, 0, 32'h0000_1000, 1);
+    for (int phase = 0; phase < 4; phase++)
+      update_aborted_order(5.9 + 0.851 * phase);
+
+    $display("bench: READY against STATUS reads back to back");
+    for (int phase = 0; phase < 4; phase++)
+      ready_order(4 + phase);
+
+    // A START and then a STATUS read at the edge after the one that takes the last coefficient.
+    // The START runs the next update, whose capture ends before the reference stream stops.
+    $display("bench: UPDATE_DONE against a START and a STATUS read");
+    configure(16, 0, 32'h0000_1000, 1);
+    traffic(1'b1, 0, 0);
+    u_coefficients.hold_last = 1'b1;
+    start_update();
+    update_done_order({START, 8'd0, 20'd0}, value_status, status);
+    u_coefficients.hold_last = 1'b1;
+    if (value_status != OK)
+      start_update();
+    wait_root(100);
+    traffic(1'b0, 0, 0);
+    update_done_order({READ, 8'd0, 12'd0, STATUS}, value_status, status);
+    u_coefficients.hold_last = 1'b0;
+    settle_traffic();
+
+    $display("bench: SWITCH_DONE against STATUS reads and RESUMEs back to back in mode B");
+    clock_switch(1'b1);
+    repeated({READ, 8'd0, 12'd0, STATUS}, 30, headers);
+    for (int phase = 0; phase < 4; phase++)
+      switch_done_order(headers, phase);
+    repeated({RESUME, 8'd0, 20'd0}, 40, headers);
+    for (int phase = 0; phase < 4; phase++)
+      switch_done_order(headers, phase);
     print_figures();
   endtask
 
