@@ -1213,6 +1213,300 @@ module dpd_estimator_tb;
     print_figures();
   endtask
 
+  // Streams with a period of 16 beats. Any 16 beats of both streams taken at the same edges hold
+  // one whole period, so every aligned capture of CAPTURE_LEN 16 gives the same update, wherever it
+  // begins. The last three reference beats of the period are zero, like the history after a
+  // sample reset, so a capture may also begin at any beat after one.
+  logic [127:0] period_reference[16];
+  logic [31:0]  period_observation[16];
+  bit           periodic = 1'b0;
+  int           reference_phase = 0;
+  int           observation_phase = 0;
+  logic [63:0]  periodic_result[64];
+  int           periodic_applied;
+  bit           periodic_stopped;
+  bit           live_is_identity = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (periodic) begin
+      while (u_precoder.beats.size() < 4) begin
+        u_precoder.beats.push_back(period_reference[reference_phase % 16]);
+        reference_phase++;
+      end
+      while (u_receiver.beats.size() < 4) begin
+        u_receiver.beats.push_back(period_observation[observation_phase % 16]);
+        observation_phase++;
+      end
+    end
+  end
+
+  // Beams of about -20 dBFS, and an observation of 7/8 of their sum with a little noise
+  task automatic make_period();
+    int beam_i;
+    int beam_q;
+    int sum_i;
+    int sum_q;
+    for (int n = 0; n < 16; n++) begin
+      sum_i = 0;
+      sum_q = 0;
+      period_reference[n] = '0;
+      for (int b = 0; b < 4 && n < 13; b++) begin
+        beam_i = int'($urandom_range(8000)) - 4000;
+        beam_q = int'($urandom_range(8000)) - 4000;
+        period_reference[n][32 * b +: 32] = {16'(beam_q), 16'(beam_i)};
+        sum_i += beam_i;
+        sum_q += beam_q;
+      end
+      period_observation[n] = {16'(sum_q * 7 / 8 + int'($urandom_range(400)) - 200),
+                               16'(sum_i * 7 / 8 + int'($urandom_range(400)) - 200)};
+    end
+  endtask
+
+  // Stop both streams, so that no beat waits at the west pins
+  task automatic stop_streams();
+    int count = 0;
+    periodic = 1'b0;
+    u_precoder.filler  = 1'b0;
+    u_precoder.hold    = 1'b0;
+    u_receiver.enabled = 1'b0;
+    u_precoder.beats.delete();
+    u_receiver.beats.delete();
+    while ((s_ref_tvalid !== 1'b0 || s_obs_tvalid !== 1'b0) && count < 200) begin
+      @(posedge root_clk);
+      count++;
+    end
+    #0.1;
+    if (count >= 200)
+      fail("the streams did not stop");
+  endtask
+
+  // Start both streams at the first beat of the period, at the same edge
+  task automatic start_periodic();
+    u_actuator.stall         = 1'b0;
+    u_actuator.stall_percent = 0;
+    u_precoder.gap_percent   = 0;
+    reference_phase   = 0;
+    observation_phase = 0;
+    periodic = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      u_precoder.beats.push_back(period_reference[n]);
+      u_receiver.beats.push_back(period_observation[n]);
+    end
+    reference_phase   = 4;
+    observation_phase = 4;
+    u_receiver.enabled = 1'b1;
+  endtask
+
+  task automatic load_identity();
+    logic [63:0] identity[64];
+    if (live_is_identity)
+      return;
+    for (int i = 0; i < 64; i++)
+      identity[i] = (i % 12 == 0 && i < 48) ? ONE : 64'd0;
+    load_vector(identity, OK);
+    live_is_identity = 1'b1;
+  endtask
+
+  // Wait until an update ends: 1 for UPDATE_DONE, 2 for UPDATE_ABORTED, 0 for neither. The event
+  // stays in the queue.
+  task automatic wait_update_end(input int max_cycles, output int outcome);
+    int count = 0;
+    outcome = 0;
+    while (count <= max_cycles) begin
+      if (u_config.count_events(UPDATE_DONE) != 0) begin
+        outcome = 1;
+        return;
+      end
+      if (u_config.count_events(UPDATE_ABORTED) != 0) begin
+        outcome = 2;
+        return;
+      end
+      @(posedge core_clk);
+      #0.1;
+      count++;
+    end
+  endtask
+
+  // One update of the periodic streams, checked against the reference update
+  task automatic check_periodic_update(input string when, input int unsigned sends);
+    int mismatches = 0;
+    int first = -1;
+    capture_end_cycle = start_response_cycle;
+    finish_update(16, 1, periodic_applied, 1'b0, periodic_stopped, sends);
+    live_is_identity = 1'b0;
+    foreach (periodic_result[i]) begin
+      if (u_coefficients.live[i] !== periodic_result[i]) begin
+        mismatches++;
+        if (first < 0)
+          first = i;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%0d coefficients differ from an aligned capture of the streams %s, the first %0d is %h against %h",
+                     mismatches, when, first, u_coefficients.live[first], periodic_result[first]));
+  endtask
+
+  // Reference update on the periodic streams, well clear of any reset
+  task automatic periodic_reference();
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned sends;
+    make_period();
+    configure(16, 0, 32'h0000_1000, 1);
+    live_is_identity = 1'b0;
+    load_identity();
+    stop_streams();
+    pulse_reset(1'b0, 1'b1, 10.0);
+    wait_root(4);
+    start_periodic();
+    wait_root(40);
+    sends = u_coefficients.sends;
+    start_update();
+    u_config.wait_event(UPDATE_DONE, 20000, argument);
+    if (!u_config.event_found || u_coefficients.sends != sends + 1)
+      fail("the reference update on the periodic streams did not finish");
+    u_config.read_register(STATUS, status);
+    periodic_result  = u_coefficients.live;
+    periodic_applied = int'(argument[7:0]);
+    periodic_stopped = status[7];
+    live_is_identity = 1'b0;
+    $display("bench: reference update on the periodic streams, %0d iterations, coefficient 0 %h", periodic_applied, periodic_result[0]);
+  endtask
+
+  // Find a rise for the sample reset pin 10 ps after an edge of the sample clock that lies
+  // window_min to window_max ns before a core edge, at least 12 ns ahead. Returns the rise time
+  // and the number of the first core edge after it, counted as u_config.cycle counts.
+  task automatic plan_sample_reset(input real window_min, input real window_max, output realtime rise, output longint first_edge);
+    realtime core_edge;
+    realtime sample_edge;
+    realtime next_core;
+    real     core_period;
+    real     sample_period;
+    longint  cycle;
+    longint  steps;
+    @(posedge core_clk);
+    #0.2;
+    core_edge     = u_edges.core_edge;
+    cycle         = u_config.cycle;
+    core_period   = real'(u_clocks.core_high_ps + u_clocks.core_low_ps) / 1000.0;
+    sample_period = root_on_b ? 2.034 : 1.017;
+    sample_edge   = root_on_b ? u_edges.b_edge : u_edges.a_edge;
+    while (sample_edge < $realtime + 12.0)
+      sample_edge += sample_period;
+    forever begin
+      steps = longint'($floor((sample_edge - core_edge) / core_period)) + 1;
+      next_core = core_edge + steps * core_period;
+      if (next_core - sample_edge >= window_min && next_core - sample_edge <= window_max) begin
+        rise       = sample_edge + 0.010;
+        first_edge = cycle + steps;
+        return;
+      end
+      sample_edge += sample_period;
+    end
+  endtask
+
+  // A START whose header is taken at core edge first_edge + offset, where first_edge is the first
+  // core edge after smp_rst_n rises, with both periodic streams running from the end of the reset.
+  // Each UPDATE_ABORTED is answered at once with another START, and the first UPDATE_DONE must
+  // come from an aligned capture. A START taken more than 16 sample cycles after the pin rises
+  // must not be aborted. With follow_up, a START after the first one ends in UPDATE_DONE is
+  // checked as well.
+  task automatic start_against_reset(input int offset, input real window_min, input real window_max, input bit follow_up);
+    logic [31:0] headers[$];
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    logic [31:0] status;
+    realtime     rise;
+    longint      first_edge;
+    longint      settled_edge;
+    int          outcome;
+    int          attempts;
+    int unsigned sends;
+    int unsigned reference_start;
+    int unsigned observation_start;
+    string       when;
+    load_identity();
+    stop_streams();
+    plan_sample_reset(window_min, window_max, rise, first_edge);
+    settled_edge = first_edge + longint'(16.0 * (root_on_b ? 2.034 : 1.017) * 1000.0 / real'(u_clocks.core_high_ps + u_clocks.core_low_ps));
+    when = $sformatf("after a START %0d core edges from the first after the end of a sample reset in mode %s",
+                     offset, root_on_b ? "B" : "A");
+    $display("bench: %0.3f ns sample reset to %0.3f ns, START at core edge %0d from the first after it", rise - 10.0, rise, offset);
+    fork
+      begin
+        #(rise - 10.0 - $realtime);
+        smp_rst_n = 1'b0;
+        #10.0;
+        smp_rst_n = 1'b1;
+      end
+    join_none
+    #(rise - 7.5 - $realtime);
+    reference_start   = u_precoder.accepted;
+    observation_start = u_receiver.accepted;
+    start_periodic();
+
+    // Take the header at the chosen edge
+    while (u_config.cycle < first_edge + offset - 3) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    #0.1;
+    headers = '{{START, 8'd0, 20'd0}};
+    attempts = 0;
+    do begin
+      sends = u_coefficients.sends;
+      packet_burst(headers, statuses, data, cycles, taken_at);
+      start_response_cycle = cycles[0];
+      if (attempts == 0 && taken_at[0] != first_edge + offset)
+        fail($sformatf("START header taken at core edge %0d from the first after the reset, not %0d", taken_at[0] - first_edge, offset));
+      if (statuses[0] != OK)
+        fail($sformatf("START answered %0d %0d core edges from the first after the end of a sample reset", statuses[0], taken_at[0] - first_edge));
+      wait_update_end(20000, outcome);
+      if (outcome == 2) begin
+        u_config.wait_event(UPDATE_ABORTED, 1, argument);
+        if (u_coefficients.sends != sends)
+          fail($sformatf("coefficients sent for an aborted START %s", when));
+        if (taken_at[0] > settled_edge)
+          fail($sformatf("UPDATE_ABORTED for a START taken %0d core edges after the end of a sample reset", taken_at[0] - first_edge));
+        $display("bench: START at edge %0d ended in UPDATE_ABORTED", taken_at[0] - first_edge);
+      end
+      attempts++;
+    end while (outcome == 2 && attempts < 10);
+    if (u_precoder.accepted - reference_start != u_receiver.accepted - observation_start)
+      fail($sformatf("the streams restarted %0d beats apart after the sample reset",
+                     int'(u_precoder.accepted - reference_start) - int'(u_receiver.accepted - observation_start)));
+
+    if (outcome == 1) begin
+      check_periodic_update(attempts == 1 ? when : $sformatf("in the START right after UPDATE_ABORTED %s", when), sends);
+      $display("bench: START at edge %0d ended in UPDATE_DONE", taken_at[0] - first_edge);
+      if (follow_up && attempts == 1) begin
+        load_identity();
+        sends = u_coefficients.sends;
+        start_update();
+        wait_update_end(20000, outcome);
+        if (outcome == 1) begin
+          check_periodic_update({"in the next START ", when}, sends);
+        end else begin
+          fail($sformatf("the START after UPDATE_DONE %s ended in %s", when, outcome == 2 ? "UPDATE_ABORTED" : "nothing"));
+          if (outcome == 2)
+            u_config.wait_event(UPDATE_ABORTED, 1, argument);
+        end
+      end
+    end
+
+    // A hung update needs a core reset
+    if (outcome == 0) begin
+      u_config.read_register(STATUS, status);
+      fail($sformatf("neither UPDATE_DONE nor UPDATE_ABORTED within 20000 core cycles %s, STATUS %h", when, status));
+      pulse_reset(1'b1, 1'b0, 10.0);
+      expect_ready("a core reset after a hung update");
+      live_is_identity = 1'b1;
+    end
+  endtask
+
   // Sample reset alone: beats are lost, a capture aborts, the build goes on
   task automatic test_reset_smp();
     int          worst;
@@ -1220,9 +1514,6 @@ module dpd_estimator_tb;
     int unsigned delivered;
     logic [19:0] argument;
     logic [31:0] status;
-    int          count;
-    int          completed;
-    int          aborted;
     power_up();
     read_lanes();
     traffic(1'b1, 0, 20);
@@ -1260,77 +1551,37 @@ module dpd_estimator_tb;
       $display("bench: capture aborted by a sample reset %0d cycles in", 30 + phase);
     end
 
+    // Reference update on periodic streams, for the updates that follow
+    periodic_reference();
+
     // A sample reset during the build leaves the update alone
     $display("bench: sample reset during the build");
-    load_case(case_short, 0);
-    configure(case_length, case_delay, case_gain, case_iterations);
-    load_vector(case_initial, OK);
+    load_identity();
     sends = u_coefficients.sends;
-    arm_capture(1'b1);
     start_update();
-    stream_capture(case_length, case_delay, 1'b1);
+    wait_root(60);
     wait_core(50);
     pulse_reset(1'b0, 1'b1, 10.0);
-    finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+    check_periodic_update("after a sample reset during the build", sends);
 
-    // Send START in each core cycle around the end of a sample reset. Each trial first leaves half
-    // a capture of random beats in flight, then captures zeros, which must give c = 0, no iteration
-    // and the live vector sent again. A START taken while the reset is in effect may be aborted.
-    $display("bench: START around the end of a sample reset");
-    random_vector(vector_a);
-    load_vector(vector_a, OK);
-    configure(16, 0, 32'h0000_1000, 4);
-    for (int i = 0; i < 19; i++)
-      case_reference[i] = '0;
-    for (int i = 0; i < 16; i++)
-      case_observation[i] = '0;
-    completed = 0;
-    aborted   = 0;
-    for (int offset = -6; offset <= 4; offset++) begin
-      arm_capture(1'b0);
-      start_update();
-      wait_root(24);
-      repeat (12)
-        u_precoder.beats.push_back({$urandom(), $urandom(), $urandom(), $urandom()});
-      u_precoder.hold = 1'b0;
-      wait_precoder_idle();
-      wait_core(40);
-      sends = u_coefficients.sends;
-      fork
-        pulse_reset(1'b0, 1'b1, 10.0);
-      join_none
-      #(10.013 + 0.851 * offset);
-      start_update();
-      u_config.wait_event(UPDATE_ABORTED, 200, argument);
-      stream_capture(16, 0, 1'b1);
-
-      // wait for the event that ends the update
-      count = 0;
-      while (u_config.count_events(UPDATE_DONE) == 0 && u_config.count_events(UPDATE_ABORTED) == 0 && count < 40000) begin
-        @(posedge core_clk);
-        count++;
-      end
-      if (u_config.count_events(UPDATE_ABORTED) != 0) begin
-        u_config.wait_event(UPDATE_ABORTED, 10, argument);
-        aborted++;
-        if (u_coefficients.sends != sends)
-          fail("coefficients sent after an aborted capture");
-        $display("bench: START %0d core cycles from the end of the sample reset, capture aborted", offset);
-      end else begin
-        finish_update(16, 4, 0, 1'b0, 1'b1, sends);
-        completed++;
-        foreach (vector_a[i])
-          if (u_coefficients.live[i] !== vector_a[i])
-            fail($sformatf("entry %0d after a zero capture behind a sample reset is %h", i, u_coefficients.live[i]));
-        $display("bench: START %0d core cycles from the end of the sample reset, zero capture sent the live vector", offset);
-      end
-    end
-    $display("bench: %0d zero captures completed and %0d aborted around the end of a sample reset", completed, aborted);
-    if (completed == 0)
-      fail("no START near the end of a sample reset led to a capture");
+    // START in each core cycle around the end of a sample reset, in both modes, the reset ending
+    // after an edge of the sample clock that lies shortly before a core edge
+    $display("bench: START against the end of a sample reset in mode A");
+    for (int offset = -3; offset <= 1; offset++)
+      start_against_reset(offset, 0.2, 0.3, offset == -2);
+    stop_streams();
+    traffic(1'b1, 0, 0);
+    u_receiver.enabled = 1'b1;
+    clock_switch(1'b1);
+    $display("bench: START against the end of a sample reset in mode B");
+    for (int offset = -3; offset <= 3; offset++)
+      start_against_reset(offset, 0.02, 0.3, offset == -1);
+    stop_streams();
+    traffic(1'b1, 0, 0);
+    u_receiver.enabled = 1'b1;
 
     // Clean capture afterwards
-    run_case(case_short_32, 0, 1'b1);
+    run_case(case_short, 0, 1'b1);
     settle_traffic();
     check_latency("at the end", worst);
     print_figures();
@@ -2218,6 +2469,8 @@ module dpd_estimator_tb;
       watchdog_ns = 900000.0;
     if ($value$plusargs("test=%s", name) && name == "two_updates")
       watchdog_ns = 700000.0;
+    if ($value$plusargs("test=%s", name) && name == "reset_smp")
+      watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
