@@ -1406,7 +1406,8 @@ module dpd_estimator_tb;
   endtask
 
   // A START whose header is taken at core edge first_edge + offset, where first_edge is the first
-  // core edge after smp_rst_n rises, with both periodic streams running from the end of the reset.
+  // core edge after smp_rst_n rises, with both periodic streams running from the end of the reset
+  // and a capture abandoned by the reset before it.
   // Each UPDATE_ABORTED is answered at once with another START, and the first UPDATE_DONE must
   // come from an aligned capture. A START taken more than 16 sample cycles after the pin rises
   // must not be aborted. With follow_up, a START after the first one ends in UPDATE_DONE is
@@ -1430,6 +1431,19 @@ module dpd_estimator_tb;
     string       when;
     load_identity();
     stop_streams();
+
+    // Leave a capture running into the reset with one reference and one observation word taken,
+    // so that the FIFO pointers stand away from 0 when it comes
+    start_update();
+    wait_root(20);
+    u_precoder.beats.push_back(period_reference[0]);
+    u_receiver.enabled = 1'b1;
+    observation_start = u_receiver.accepted;
+    while (u_receiver.accepted < observation_start + 4)
+      @(posedge root_clk);
+    u_receiver.enabled = 1'b0;
+    wait_root(8);
+
     plan_sample_reset(window_min, window_max, rise, first_edge);
     settled_edge = first_edge + longint'(16.0 * (root_on_b ? 2.034 : 1.017) * 1000.0 / real'(u_clocks.core_high_ps + u_clocks.core_low_ps));
     when = $sformatf("after a START %0d core edges from the first after the end of a sample reset in mode %s",
@@ -1460,6 +1474,11 @@ module dpd_estimator_tb;
       sends = u_coefficients.sends;
       packet_burst(headers, statuses, data, cycles, taken_at);
       start_response_cycle = cycles[0];
+      if (attempts == 0) begin
+        u_config.wait_event(UPDATE_ABORTED, 1, argument);
+        if (!u_config.event_found)
+          fail("no UPDATE_ABORTED for the capture that the sample reset met");
+      end
       if (attempts == 0 && taken_at[0] != first_edge + offset)
         fail($sformatf("START header taken at core edge %0d from the first after the reset, not %0d", taken_at[0] - first_edge, offset));
       if (statuses[0] != OK)
