@@ -265,12 +265,25 @@ module dpd_estimator_tb;
       finish_run();
   endfunction
 
-  // Keep the sample handshakes stopped through a switch
+  // Keep the sample handshakes stopped through a switch, reporting each once a pause
+  bit ready_reported = 1'b0;
+  bit valid_reported = 1'b0;
+
+  always @(posedge inputs_closed)
+    ready_reported = 1'b0;
+
+  always @(posedge pause_expected)
+    valid_reported = 1'b0;
+
   always @(s_ref_tready or s_obs_tready or m_ref_tvalid or inputs_closed or pause_expected) begin
-    if (checking && inputs_closed && (s_ref_tready !== 1'b0 || s_obs_tready !== 1'b0))
+    if (checking && inputs_closed && (s_ref_tready !== 1'b0 || s_obs_tready !== 1'b0) && !ready_reported) begin
       fail({"input ready high ", closed_when});
-    if (checking && pause_expected && m_ref_tvalid !== 1'b0)
+      ready_reported = 1'b1;
+    end
+    if (checking && pause_expected && m_ref_tvalid !== 1'b0 && !valid_reported) begin
       fail({"m_ref_tvalid high ", closed_when == "during a clock switch" ? "during the pause" : closed_when});
+      valid_reported = 1'b1;
+    end
   end
 
   // Scan outputs stay 0 in functional use
@@ -744,7 +757,7 @@ module dpd_estimator_tb;
     u_actuator.clear_latency();
   endtask
 
-  // A core reset in the pause: the block stays paused on the new clock until RESUME
+  // A core reset in the pause keeps the block paused on the new clock until RESUME
   task automatic core_reset_in_pause();
     logic [19:0] argument;
     logic [31:0] status;
@@ -779,7 +792,7 @@ module dpd_estimator_tb;
       fail($sformatf("%0d reference and %0d observation beats taken after a core reset in the pause, before RESUME",
                      u_precoder.accepted - ref_taken, u_receiver.accepted - obs_taken));
 
-    // Neighbours follow, then RESUME
+    // Move the neighbours, then resume
     move_neighbours(1'b1);
     resume();
     closed_when = "during a clock switch";
@@ -791,7 +804,7 @@ module dpd_estimator_tb;
     $display("bench: core reset in the pause done");
   endtask
 
-  // A core reset a few core cycles after the input readies fall: the switch goes on to SWITCH_DONE
+  // A core reset a few core cycles after the input readies fall lets the switch go on to SWITCH_DONE
   task automatic core_reset_in_switch(input int delay);
     logic [19:0] argument;
     logic [31:0] status;
@@ -809,6 +822,7 @@ module dpd_estimator_tb;
     request_switch(1'b1);
     close_inputs(closed);
     pause_expected = 1'b1;
+    traffic(1'b1, 0, 0);
     ref_taken = u_precoder.accepted;
     obs_taken = u_receiver.accepted;
     closed_when = "after a core reset during the switch, before RESUME";
@@ -816,7 +830,7 @@ module dpd_estimator_tb;
     pulse_reset(1'b1, 1'b0, 10.0);
     expect_ready($sformatf("a core reset %0d core cycles into a switch", delay));
 
-    // STATUS may still show the switch running, or else the pause after SWITCH_DONE
+    // Read STATUS, which may show the switch still running or the pause after SWITCH_DONE
     u_config.read_register(STATUS, status);
     done_at = event_arrival(SWITCH_DONE);
     if (status == 32'h0000_000C) begin
@@ -857,7 +871,7 @@ module dpd_estimator_tb;
     check_latency("in mode B after a core reset in a switch", worst);
     check_all_left("after a core reset in a switch", errors_before);
 
-    // Back to mode A for the next trial
+    // Return to mode A for the next trial
     traffic(1'b1, 0, 0);
     clock_switch(1'b0);
   endtask
@@ -1206,7 +1220,7 @@ module dpd_estimator_tb;
     settle_traffic();
     check_latency("at the end", worst);
 
-    // Core reset at several points of a switch from smp_a_clk to smp_b_clk
+    // Hit a switch from smp_a_clk to smp_b_clk with a core reset at several points
     clock_switch(1'b0);
     foreach (switch_reset_delays[i])
       core_reset_in_switch(switch_reset_delays[i]);
@@ -1307,8 +1321,8 @@ module dpd_estimator_tb;
     live_is_identity = 1'b1;
   endtask
 
-  // Wait until an update ends: 1 for UPDATE_DONE, 2 for UPDATE_ABORTED, 0 for neither. The event
-  // stays in the queue.
+  // Wait until an update ends and give 1 for UPDATE_DONE, 2 for UPDATE_ABORTED and 0 for neither.
+  // The event stays in the queue.
   task automatic wait_update_end(input int max_cycles, output int outcome);
     int count = 0;
     outcome = 0;
@@ -1516,7 +1530,7 @@ module dpd_estimator_tb;
       end
     end
 
-    // A hung update needs a core reset
+    // Clear a hung update with a core reset
     if (outcome == 0) begin
       u_config.read_register(STATUS, status);
       fail($sformatf("neither UPDATE_DONE nor UPDATE_ABORTED within 20000 core cycles %s, STATUS %h", when, status));
@@ -1570,7 +1584,7 @@ module dpd_estimator_tb;
       $display("bench: capture aborted by a sample reset %0d cycles in", 30 + phase);
     end
 
-    // Reference update on periodic streams, for the updates that follow
+    // Make the reference update on periodic streams for the checks that follow
     periodic_reference();
 
     // A sample reset during the build leaves the update alone
@@ -1583,8 +1597,9 @@ module dpd_estimator_tb;
     pulse_reset(1'b0, 1'b1, 10.0);
     check_periodic_update("after a sample reset during the build", sends);
 
-    // START in each core cycle around the end of a sample reset, in both modes, the reset ending
-    // after an edge of the sample clock that lies shortly before a core edge
+    // Send START in each core cycle around the end of a sample reset in both modes. The reset ends
+    // just after a sample edge that lies shortly before a core edge, so the sample domain leaves
+    // reset after the core domain.
     $display("bench: START against the end of a sample reset in mode A");
     for (int offset = -3; offset <= 1; offset++)
       start_against_reset(offset, 0.2, 0.3, offset == -2);
@@ -2354,8 +2369,8 @@ module dpd_estimator_tb;
     if (u_actuator.delivered == delivered)
       fail("no beat through after the switches");
 
-    // Events against responses that read the state they report, each decided in every cycle
-    // around the change
+    // Check that events leave ahead of responses that read the state they report, with packets
+    // decided in the cycles around each change
     $display("bench: UPDATE_ABORTED against STATUS reads back to back");
     configure(256, 0, 32'h0000_1000, 1);
     for (int phase = 0; phase < 4; phase++)
