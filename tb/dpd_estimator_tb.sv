@@ -182,6 +182,7 @@ module dpd_estimator_tb;
   logic root_switching = 1'b0;
   bit   inputs_closed  = 1'b0;
   bit   pause_expected = 1'b0;
+  string closed_when   = "during a clock switch";
 
   reset_checker u_core_reset (
     .clk      (core_clk),
@@ -264,12 +265,25 @@ module dpd_estimator_tb;
       finish_run();
   endfunction
 
-  // Keep the sample handshakes stopped through a switch
+  // Keep the sample handshakes stopped through a switch, reporting each once a pause
+  bit ready_reported = 1'b0;
+  bit valid_reported = 1'b0;
+
+  always @(posedge inputs_closed)
+    ready_reported = 1'b0;
+
+  always @(posedge pause_expected)
+    valid_reported = 1'b0;
+
   always @(s_ref_tready or s_obs_tready or m_ref_tvalid or inputs_closed or pause_expected) begin
-    if (checking && inputs_closed && (s_ref_tready !== 1'b0 || s_obs_tready !== 1'b0))
-      fail("input ready high during a clock switch");
-    if (checking && pause_expected && m_ref_tvalid !== 1'b0)
-      fail("m_ref_tvalid high during the pause");
+    if (checking && inputs_closed && (s_ref_tready !== 1'b0 || s_obs_tready !== 1'b0) && !ready_reported) begin
+      fail({"input ready high ", closed_when});
+      ready_reported = 1'b1;
+    end
+    if (checking && pause_expected && m_ref_tvalid !== 1'b0 && !valid_reported) begin
+      fail({"m_ref_tvalid high ", closed_when == "during a clock switch" ? "during the pause" : closed_when});
+      valid_reported = 1'b1;
+    end
   end
 
   // Scan outputs stay 0 in functional use
@@ -703,6 +717,165 @@ module dpd_estimator_tb;
     u_config.command(RESUME, 20'd0, OK);
   endtask
 
+  // Wait for the input readies to fall after SWITCH, then hold them to low
+  task automatic close_inputs(output bit closed);
+    int count = 0;
+    while (s_obs_tready !== 1'b0 && count < 20000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    closed = s_obs_tready === 1'b0;
+    if (!closed)
+      fail("the input readies never fell after SWITCH");
+    else
+      inputs_closed = 1'b1;
+  endtask
+
+  // Move the neighbours one at a time, each on its own clock
+  task automatic move_neighbours(input bit target);
+    precoder_select_b = target;
+    wait_root(3);
+    actuator_select_b = target;
+    wait_root(5);
+    receiver_select_b = target;
+    wait_root(6);
+  endtask
+
+  // Every reference beat taken since the scoreboard was last empty must have left once, in order
+  task automatic check_all_left(input string when, input int unsigned errors_before);
+    u_precoder.filler = 1'b0;
+    wait_precoder_idle();
+    wait_root(20);
+    if (u_actuator.expected_data.size() != 0) begin
+      fail($sformatf("%0d accepted reference beats never left %s", u_actuator.expected_data.size(), when));
+      u_actuator.expected_data.delete();
+      u_actuator.expected_time.delete();
+      u_actuator.head_seen = 1'b0;
+    end
+    if (u_actuator.errors != errors_before)
+      fail($sformatf("%0d reference beats lost, repeated or changed on m_ref %s", u_actuator.errors - errors_before, when));
+    u_actuator.clear_latency();
+  endtask
+
+  // A core reset in the pause keeps the block paused on the new clock until RESUME
+  task automatic core_reset_in_pause();
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned ref_taken;
+    int unsigned obs_taken;
+    int unsigned errors_before;
+    int          worst;
+    bit          closed;
+    $display("bench: core reset in the pause on smp_b_clk, neighbours still on smp_a_clk");
+    traffic(1'b1, 0, 0);
+    wait_root(50);
+    errors_before = u_actuator.errors;
+    request_switch(1'b1);
+    close_inputs(closed);
+    u_config.wait_event(SWITCH_DONE, 20000, argument);
+    pause_expected = 1'b1;
+    root_select_b  = 1'b1;
+    wait_root(2);
+    root_switching = 1'b0;
+    ref_taken = u_precoder.accepted;
+    obs_taken = u_receiver.accepted;
+
+    closed_when = "after a core reset in the pause, before RESUME";
+    pulse_reset(1'b1, 1'b0, 10.0);
+    expect_ready("a core reset in the pause");
+    u_config.read_register(STATUS, status);
+    if (status !== 32'h0000_000C)
+      fail($sformatf("STATUS %h after a core reset in the pause on smp_b_clk, expected 0000000c", status));
+    wait_root(30);
+    no_event(SWITCH_DONE, "after a core reset in the pause");
+    if (u_precoder.accepted != ref_taken || u_receiver.accepted != obs_taken)
+      fail($sformatf("%0d reference and %0d observation beats taken after a core reset in the pause, before RESUME",
+                     u_precoder.accepted - ref_taken, u_receiver.accepted - obs_taken));
+
+    // Move the neighbours, then resume
+    move_neighbours(1'b1);
+    resume();
+    closed_when = "during a clock switch";
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode B after a core reset in the pause", worst);
+    check_all_left("after a core reset in the pause", errors_before);
+    traffic(1'b1, 0, 0);
+    $display("bench: core reset in the pause done");
+  endtask
+
+  // A core reset a few core cycles after the input readies fall lets the switch go on to SWITCH_DONE
+  task automatic core_reset_in_switch(input int delay);
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned ref_taken;
+    int unsigned obs_taken;
+    int unsigned errors_before;
+    int          worst;
+    bit          closed;
+    longint      done_at;
+    $display("bench: core reset %0d core cycles after the readies fall in a switch to smp_b_clk", delay);
+    traffic(1'b0, 0, 0);
+    wait_precoder_idle();
+    wait_root(12);
+    errors_before = u_actuator.errors;
+    request_switch(1'b1);
+    close_inputs(closed);
+    pause_expected = 1'b1;
+    traffic(1'b1, 0, 0);
+    ref_taken = u_precoder.accepted;
+    obs_taken = u_receiver.accepted;
+    closed_when = "after a core reset during the switch, before RESUME";
+    wait_core(delay);
+    pulse_reset(1'b1, 1'b0, 10.0);
+    expect_ready($sformatf("a core reset %0d core cycles into a switch", delay));
+
+    // Read STATUS, which may show the switch still running or the pause after SWITCH_DONE
+    u_config.read_register(STATUS, status);
+    done_at = event_arrival(SWITCH_DONE);
+    if (status == 32'h0000_000C) begin
+      if (done_at < 0 || done_at > u_config.last_response_cycle)
+        fail("STATUS 0000000c after a core reset in a switch left before SWITCH_DONE");
+    end else if (status != 32'h0000_0002 && status != 32'h0000_000A) begin
+      fail($sformatf("STATUS %h after a core reset in a switch to smp_b_clk, expected 00000002 or 0000000a while it runs", status));
+    end
+    u_config.wait_event(SWITCH_DONE, 2000, argument);
+    if (!u_config.event_found) begin
+      fail($sformatf("no SWITCH_DONE after a core reset %0d core cycles into a switch", delay));
+      u_config.read_register(STATUS, status);
+      root_select_b = status[3];
+      select_neighbours(status[3]);
+      wait_root(20);
+      root_switching = 1'b0;
+      inputs_closed  = 1'b0;
+      pause_expected = 1'b0;
+    end else begin
+      if (argument[0] != 1'b1)
+        fail($sformatf("SWITCH_DONE reports clock %0d after a core reset in a switch to smp_b_clk", argument[0]));
+      u_config.read_register(STATUS, status);
+      if (status !== 32'h0000_000C)
+        fail($sformatf("STATUS %h in the pause after a core reset in a switch, expected 0000000c", status));
+      root_select_b = 1'b1;
+      wait_root(2);
+      root_switching = 1'b0;
+      wait_root(20);
+      if (u_precoder.accepted != ref_taken || u_receiver.accepted != obs_taken)
+        fail($sformatf("%0d reference and %0d observation beats taken after a core reset in a switch, before RESUME",
+                       u_precoder.accepted - ref_taken, u_receiver.accepted - obs_taken));
+      move_neighbours(1'b1);
+    end
+    resume();
+    closed_when = "during a clock switch";
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode B after a core reset in a switch", worst);
+    check_all_left("after a core reset in a switch", errors_before);
+
+    // Return to mode A for the next trial
+    traffic(1'b1, 0, 0);
+    clock_switch(1'b0);
+  endtask
+
   task automatic print_figures();
     if (lanes > 0)
       $display("FIGURE lanes %0d", lanes);
@@ -807,6 +980,14 @@ module dpd_estimator_tb;
     for (int i = 0; i < 64; i++)
       vector[i] = {$urandom(), $urandom()};
   endtask
+
+  // Core cycle at which an event of this code arrived, or -1 while none waits in the queue
+  function automatic longint event_arrival(input logic [3:0] code);
+    foreach (u_config.events[i])
+      if (u_config.events[i][27:24] == code)
+        return u_config.event_cycles[i];
+    return -1;
+  endfunction
 
   task automatic no_event(input logic [3:0] code, input string when);
     if (u_config.count_events(code) != 0) begin
@@ -969,6 +1150,8 @@ module dpd_estimator_tb;
     print_figures();
   endtask
 
+  int switch_reset_delays[4] = '{0, 2, 5, 8};
+
   // Core reset alone in mode B: the sample clock stays, the update is lost
   task automatic test_reset_core();
     int          worst_b;
@@ -978,7 +1161,10 @@ module dpd_estimator_tb;
     logic [31:0] status;
     power_up();
     read_lanes();
-    clock_switch(1'b1);
+    traffic(1'b1, 0, 0);
+    wait_root(100);
+    check_latency("in mode A", worst);
+    core_reset_in_pause();
     traffic(1'b1, 10, 0);
     wait_root(100);
     check_latency("in mode B", worst_b);
@@ -1037,7 +1223,325 @@ module dpd_estimator_tb;
     run_case(case_short, 0, 1'b0);
     settle_traffic();
     check_latency("at the end", worst);
+
+    // Hit a switch from smp_a_clk to smp_b_clk with a core reset at several points
+    clock_switch(1'b0);
+    foreach (switch_reset_delays[i])
+      core_reset_in_switch(switch_reset_delays[i]);
     print_figures();
+  endtask
+
+  // Streams with a period of 16 beats. Any 16 beats of both streams taken at the same edges hold
+  // one whole period, so every aligned capture of CAPTURE_LEN 16 gives the same update, wherever it
+  // begins. The last three reference beats of the period are zero, like the history after a
+  // sample reset, so a capture may also begin at any beat after one.
+  logic [127:0] period_reference[16];
+  logic [31:0]  period_observation[16];
+  bit           periodic = 1'b0;
+  int           reference_phase = 0;
+  int           observation_phase = 0;
+  logic [63:0]  periodic_result[64];
+  int           periodic_applied;
+  bit           periodic_stopped;
+  bit           live_is_identity = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (periodic) begin
+      while (u_precoder.beats.size() < 4) begin
+        u_precoder.beats.push_back(period_reference[reference_phase % 16]);
+        reference_phase++;
+      end
+      while (u_receiver.beats.size() < 4) begin
+        u_receiver.beats.push_back(period_observation[observation_phase % 16]);
+        observation_phase++;
+      end
+    end
+  end
+
+  // Beams of about -20 dBFS, and an observation of 7/8 of their sum with a little noise
+  task automatic make_period();
+    int beam_i;
+    int beam_q;
+    int sum_i;
+    int sum_q;
+    for (int n = 0; n < 16; n++) begin
+      sum_i = 0;
+      sum_q = 0;
+      period_reference[n] = '0;
+      for (int b = 0; b < 4 && n < 13; b++) begin
+        beam_i = int'($urandom_range(8000)) - 4000;
+        beam_q = int'($urandom_range(8000)) - 4000;
+        period_reference[n][32 * b +: 32] = {16'(beam_q), 16'(beam_i)};
+        sum_i += beam_i;
+        sum_q += beam_q;
+      end
+      period_observation[n] = {16'(sum_q * 7 / 8 + int'($urandom_range(400)) - 200),
+                               16'(sum_i * 7 / 8 + int'($urandom_range(400)) - 200)};
+    end
+  endtask
+
+  // Stop both streams, so that no beat waits at the west pins
+  task automatic stop_streams();
+    int count = 0;
+    periodic = 1'b0;
+    u_precoder.filler  = 1'b0;
+    u_precoder.hold    = 1'b0;
+    u_receiver.enabled = 1'b0;
+    u_precoder.beats.delete();
+    u_receiver.beats.delete();
+    while ((s_ref_tvalid !== 1'b0 || s_obs_tvalid !== 1'b0) && count < 200) begin
+      @(posedge root_clk);
+      count++;
+    end
+    #0.1;
+    if (count >= 200)
+      fail("the streams did not stop");
+  endtask
+
+  // Start both streams at the first beat of the period, at the same edge
+  task automatic start_periodic();
+    u_actuator.stall         = 1'b0;
+    u_actuator.stall_percent = 0;
+    u_precoder.gap_percent   = 0;
+    reference_phase   = 0;
+    observation_phase = 0;
+    periodic = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      u_precoder.beats.push_back(period_reference[n]);
+      u_receiver.beats.push_back(period_observation[n]);
+    end
+    reference_phase   = 4;
+    observation_phase = 4;
+    u_receiver.enabled = 1'b1;
+  endtask
+
+  task automatic load_identity();
+    logic [63:0] identity[64];
+    if (live_is_identity)
+      return;
+    for (int i = 0; i < 64; i++)
+      identity[i] = (i % 12 == 0 && i < 48) ? ONE : 64'd0;
+    load_vector(identity, OK);
+    live_is_identity = 1'b1;
+  endtask
+
+  // Wait until an update ends and give 1 for UPDATE_DONE, 2 for UPDATE_ABORTED and 0 for neither.
+  // The event stays in the queue.
+  task automatic wait_update_end(input int max_cycles, output int outcome);
+    int count = 0;
+    outcome = 0;
+    while (count <= max_cycles) begin
+      if (u_config.count_events(UPDATE_DONE) != 0) begin
+        outcome = 1;
+        return;
+      end
+      if (u_config.count_events(UPDATE_ABORTED) != 0) begin
+        outcome = 2;
+        return;
+      end
+      @(posedge core_clk);
+      #0.1;
+      count++;
+    end
+  endtask
+
+  // One update of the periodic streams, checked against the reference update
+  task automatic check_periodic_update(input string when, input int unsigned sends);
+    int mismatches = 0;
+    int first = -1;
+    capture_end_cycle = start_response_cycle;
+    finish_update(16, 1, periodic_applied, 1'b0, periodic_stopped, sends);
+    live_is_identity = 1'b0;
+    foreach (periodic_result[i]) begin
+      if (u_coefficients.live[i] !== periodic_result[i]) begin
+        mismatches++;
+        if (first < 0)
+          first = i;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%0d coefficients differ from an aligned capture of the streams %s, the first %0d is %h against %h",
+                     mismatches, when, first, u_coefficients.live[first], periodic_result[first]));
+  endtask
+
+  // Reference update on the periodic streams, well clear of any reset
+  task automatic periodic_reference();
+    logic [19:0] argument;
+    logic [31:0] status;
+    int unsigned sends;
+    make_period();
+    configure(16, 0, 32'h0000_1000, 1);
+    live_is_identity = 1'b0;
+    load_identity();
+    stop_streams();
+    pulse_reset(1'b0, 1'b1, 10.0);
+    wait_root(4);
+    start_periodic();
+    wait_root(40);
+    sends = u_coefficients.sends;
+    start_update();
+    u_config.wait_event(UPDATE_DONE, 20000, argument);
+    if (!u_config.event_found || u_coefficients.sends != sends + 1)
+      fail("the reference update on the periodic streams did not finish");
+    u_config.read_register(STATUS, status);
+    periodic_result  = u_coefficients.live;
+    periodic_applied = int'(argument[7:0]);
+    periodic_stopped = status[7];
+    live_is_identity = 1'b0;
+    $display("bench: reference update on the periodic streams, %0d iterations, coefficient 0 %h", periodic_applied, periodic_result[0]);
+  endtask
+
+  // Find a rise for the sample reset pin 10 ps after an edge of the sample clock that lies
+  // window_min to window_max ns before a core edge, at least 12 ns ahead. Returns the rise time
+  // and the number of the first core edge after it, counted as u_config.cycle counts.
+  task automatic plan_sample_reset(input real window_min, input real window_max, output realtime rise, output longint first_edge);
+    realtime core_edge;
+    realtime sample_edge;
+    realtime next_core;
+    real     core_period;
+    real     sample_period;
+    longint  cycle;
+    longint  steps;
+    @(posedge core_clk);
+    #0.2;
+    core_edge     = u_edges.core_edge;
+    cycle         = u_config.cycle;
+    core_period   = real'(u_clocks.core_high_ps + u_clocks.core_low_ps) / 1000.0;
+    sample_period = root_on_b ? 2.034 : 1.017;
+    sample_edge   = root_on_b ? u_edges.b_edge : u_edges.a_edge;
+    while (sample_edge < $realtime + 12.0)
+      sample_edge += sample_period;
+    forever begin
+      steps = longint'($floor((sample_edge - core_edge) / core_period)) + 1;
+      next_core = core_edge + steps * core_period;
+      if (next_core - sample_edge >= window_min && next_core - sample_edge <= window_max) begin
+        rise       = sample_edge + 0.010;
+        first_edge = cycle + steps;
+        return;
+      end
+      sample_edge += sample_period;
+    end
+  endtask
+
+  // A START whose header is taken at core edge first_edge + offset, where first_edge is the first
+  // core edge after smp_rst_n rises, with both periodic streams running from the end of the reset
+  // and a capture abandoned by the reset before it.
+  // Each UPDATE_ABORTED is answered at once with another START, and the first UPDATE_DONE must
+  // come from an aligned capture. A START taken more than 16 sample cycles after the pin rises
+  // must not be aborted. With follow_up, a START after the first one ends in UPDATE_DONE is
+  // checked as well.
+  task automatic start_against_reset(input int offset, input real window_min, input real window_max, input bit follow_up);
+    logic [31:0] headers[$];
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    logic [31:0] status;
+    realtime     rise;
+    longint      first_edge;
+    longint      settled_edge;
+    int          outcome;
+    int          attempts;
+    int unsigned sends;
+    int unsigned reference_start;
+    int unsigned observation_start;
+    string       when;
+    load_identity();
+    stop_streams();
+
+    // Leave a capture running into the reset with one reference and one observation word taken,
+    // so that the FIFO pointers stand away from 0 when it comes
+    start_update();
+    wait_root(20);
+    u_precoder.beats.push_back(period_reference[0]);
+    u_receiver.enabled = 1'b1;
+    observation_start = u_receiver.accepted;
+    while (u_receiver.accepted < observation_start + 4)
+      @(posedge root_clk);
+    u_receiver.enabled = 1'b0;
+    wait_root(8);
+
+    plan_sample_reset(window_min, window_max, rise, first_edge);
+    settled_edge = first_edge + longint'(16.0 * (root_on_b ? 2.034 : 1.017) * 1000.0 / real'(u_clocks.core_high_ps + u_clocks.core_low_ps));
+    when = $sformatf("after a START %0d core edges from the first after the end of a sample reset in mode %s",
+                     offset, root_on_b ? "B" : "A");
+    $display("bench: %0.3f ns sample reset to %0.3f ns, START at core edge %0d from the first after it", rise - 10.0, rise, offset);
+    fork
+      begin
+        #(rise - 10.0 - $realtime);
+        smp_rst_n = 1'b0;
+        #10.0;
+        smp_rst_n = 1'b1;
+      end
+    join_none
+    #(rise - 7.5 - $realtime);
+    reference_start   = u_precoder.accepted;
+    observation_start = u_receiver.accepted;
+    start_periodic();
+
+    // Take the header at the chosen edge
+    while (u_config.cycle < first_edge + offset - 3) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    #0.1;
+    headers = '{{START, 8'd0, 20'd0}};
+    attempts = 0;
+    do begin
+      sends = u_coefficients.sends;
+      packet_burst(headers, statuses, data, cycles, taken_at);
+      start_response_cycle = cycles[0];
+      if (attempts == 0) begin
+        u_config.wait_event(UPDATE_ABORTED, 1, argument);
+        if (!u_config.event_found)
+          fail("no UPDATE_ABORTED for the capture that the sample reset met");
+      end
+      if (attempts == 0 && taken_at[0] != first_edge + offset)
+        fail($sformatf("START header taken at core edge %0d from the first after the reset, not %0d", taken_at[0] - first_edge, offset));
+      if (statuses[0] != OK)
+        fail($sformatf("START answered %0d %0d core edges from the first after the end of a sample reset", statuses[0], taken_at[0] - first_edge));
+      wait_update_end(20000, outcome);
+      if (outcome == 2) begin
+        u_config.wait_event(UPDATE_ABORTED, 1, argument);
+        if (u_coefficients.sends != sends)
+          fail($sformatf("coefficients sent for an aborted START %s", when));
+        if (taken_at[0] > settled_edge)
+          fail($sformatf("UPDATE_ABORTED for a START taken %0d core edges after the end of a sample reset", taken_at[0] - first_edge));
+        $display("bench: START at edge %0d ended in UPDATE_ABORTED", taken_at[0] - first_edge);
+      end
+      attempts++;
+    end while (outcome == 2 && attempts < 10);
+    if (u_precoder.accepted - reference_start != u_receiver.accepted - observation_start)
+      fail($sformatf("the streams restarted %0d beats apart after the sample reset",
+                     int'(u_precoder.accepted - reference_start) - int'(u_receiver.accepted - observation_start)));
+
+    if (outcome == 1) begin
+      check_periodic_update(attempts == 1 ? when : $sformatf("in the START right after UPDATE_ABORTED %s", when), sends);
+      $display("bench: START at edge %0d ended in UPDATE_DONE", taken_at[0] - first_edge);
+      if (follow_up && attempts == 1) begin
+        load_identity();
+        sends = u_coefficients.sends;
+        start_update();
+        wait_update_end(20000, outcome);
+        if (outcome == 1) begin
+          check_periodic_update({"in the next START ", when}, sends);
+        end else begin
+          fail($sformatf("the START after UPDATE_DONE %s ended in %s", when, outcome == 2 ? "UPDATE_ABORTED" : "nothing"));
+          if (outcome == 2)
+            u_config.wait_event(UPDATE_ABORTED, 1, argument);
+        end
+      end
+    end
+
+    // Clear a hung update with a core reset
+    if (outcome == 0) begin
+      u_config.read_register(STATUS, status);
+      fail($sformatf("neither UPDATE_DONE nor UPDATE_ABORTED within 20000 core cycles %s, STATUS %h", when, status));
+      pulse_reset(1'b1, 1'b0, 10.0);
+      expect_ready("a core reset after a hung update");
+      live_is_identity = 1'b1;
+    end
   endtask
 
   // Sample reset alone: beats are lost, a capture aborts, the build goes on
@@ -1047,9 +1551,6 @@ module dpd_estimator_tb;
     int unsigned delivered;
     logic [19:0] argument;
     logic [31:0] status;
-    int          count;
-    int          completed;
-    int          aborted;
     power_up();
     read_lanes();
     traffic(1'b1, 0, 20);
@@ -1087,77 +1588,38 @@ module dpd_estimator_tb;
       $display("bench: capture aborted by a sample reset %0d cycles in", 30 + phase);
     end
 
+    // Make the reference update on periodic streams for the checks that follow
+    periodic_reference();
+
     // A sample reset during the build leaves the update alone
     $display("bench: sample reset during the build");
-    load_case(case_short, 0);
-    configure(case_length, case_delay, case_gain, case_iterations);
-    load_vector(case_initial, OK);
+    load_identity();
     sends = u_coefficients.sends;
-    arm_capture(1'b1);
     start_update();
-    stream_capture(case_length, case_delay, 1'b1);
+    wait_root(60);
     wait_core(50);
     pulse_reset(1'b0, 1'b1, 10.0);
-    finish_update(case_length, case_iterations, case_applied, 1'b1, case_stopped_early, sends);
+    check_periodic_update("after a sample reset during the build", sends);
 
-    // Send START in each core cycle around the end of a sample reset. Each trial first leaves half
-    // a capture of random beats in flight, then captures zeros, which must give c = 0, no iteration
-    // and the live vector sent again. A START taken while the reset is in effect may be aborted.
-    $display("bench: START around the end of a sample reset");
-    random_vector(vector_a);
-    load_vector(vector_a, OK);
-    configure(16, 0, 32'h0000_1000, 4);
-    for (int i = 0; i < 19; i++)
-      case_reference[i] = '0;
-    for (int i = 0; i < 16; i++)
-      case_observation[i] = '0;
-    completed = 0;
-    aborted   = 0;
-    for (int offset = -6; offset <= 4; offset++) begin
-      arm_capture(1'b0);
-      start_update();
-      wait_root(24);
-      repeat (12)
-        u_precoder.beats.push_back({$urandom(), $urandom(), $urandom(), $urandom()});
-      u_precoder.hold = 1'b0;
-      wait_precoder_idle();
-      wait_core(40);
-      sends = u_coefficients.sends;
-      fork
-        pulse_reset(1'b0, 1'b1, 10.0);
-      join_none
-      #(10.013 + 0.851 * offset);
-      start_update();
-      u_config.wait_event(UPDATE_ABORTED, 200, argument);
-      stream_capture(16, 0, 1'b1);
-
-      // wait for the event that ends the update
-      count = 0;
-      while (u_config.count_events(UPDATE_DONE) == 0 && u_config.count_events(UPDATE_ABORTED) == 0 && count < 40000) begin
-        @(posedge core_clk);
-        count++;
-      end
-      if (u_config.count_events(UPDATE_ABORTED) != 0) begin
-        u_config.wait_event(UPDATE_ABORTED, 10, argument);
-        aborted++;
-        if (u_coefficients.sends != sends)
-          fail("coefficients sent after an aborted capture");
-        $display("bench: START %0d core cycles from the end of the sample reset, capture aborted", offset);
-      end else begin
-        finish_update(16, 4, 0, 1'b0, 1'b1, sends);
-        completed++;
-        foreach (vector_a[i])
-          if (u_coefficients.live[i] !== vector_a[i])
-            fail($sformatf("entry %0d after a zero capture behind a sample reset is %h", i, u_coefficients.live[i]));
-        $display("bench: START %0d core cycles from the end of the sample reset, zero capture sent the live vector", offset);
-      end
-    end
-    $display("bench: %0d zero captures completed and %0d aborted around the end of a sample reset", completed, aborted);
-    if (completed == 0)
-      fail("no START near the end of a sample reset led to a capture");
+    // Send START in each core cycle around the end of a sample reset in both modes. The reset ends
+    // just after a sample edge that lies shortly before a core edge, so the sample domain leaves
+    // reset after the core domain.
+    $display("bench: START against the end of a sample reset in mode A");
+    for (int offset = -3; offset <= 1; offset++)
+      start_against_reset(offset, 0.2, 0.3, offset == -2);
+    stop_streams();
+    traffic(1'b1, 0, 0);
+    u_receiver.enabled = 1'b1;
+    clock_switch(1'b1);
+    $display("bench: START against the end of a sample reset in mode B");
+    for (int offset = -3; offset <= 3; offset++)
+      start_against_reset(offset, 0.02, 0.3, offset == -1);
+    stop_streams();
+    traffic(1'b1, 0, 0);
+    u_receiver.enabled = 1'b1;
 
     // Clean capture afterwards
-    run_case(case_short_32, 0, 1'b1);
+    run_case(case_short, 0, 1'b1);
     settle_traffic();
     check_latency("at the end", worst);
     print_figures();
@@ -1536,6 +1998,255 @@ module dpd_estimator_tb;
     wait_root(30);
   endtask
 
+  // Wait for a core edge that follows an edge of the sample root by 100 to 400 ps, so that a
+  // sequence started there meets the synchronizers at the same phase in every trial
+  task automatic align_to_sample_clock();
+    int count = 0;
+    do begin
+      @(posedge core_clk);
+      #0.001;
+      count++;
+    end while (!($realtime - (root_on_b ? u_edges.b_edge : u_edges.a_edge) >= 0.1 &&
+                 $realtime - (root_on_b ? u_edges.b_edge : u_edges.a_edge) <= 0.4) && count < 200);
+    #0.2;
+  endtask
+
+  // Send packets back to back and note the core cycle at which each header is taken
+  task automatic packet_burst(input logic [31:0] headers[$], output logic [3:0] statuses[$],
+                              output logic [31:0] data[$], output longint cycles[$], output longint taken_at[$]);
+    u_config.take_log.delete();
+    u_config.log_takes = 1'b1;
+    u_config.transact_burst(headers, statuses, data, cycles);
+    u_config.log_takes = 1'b0;
+    taken_at = u_config.take_log;
+  endtask
+
+  function automatic void repeated(input logic [31:0] header, input int count, output logic [31:0] headers[$]);
+    headers.delete();
+    repeat (count)
+      headers.push_back(header);
+  endfunction
+
+  // A response that shows the change an event reports must leave after that event
+  function automatic void expect_after_event(input logic [3:0] code, input string event_name, input longint response_cycle,
+                                             input longint header_cycle, input string response);
+    longint arrival;
+    arrival = event_arrival(code);
+    if (arrival < 0 || arrival > response_cycle)
+      fail($sformatf("%s (header taken at core cycle %0d) left at cycle %0d, before %s%s", response, header_cycle, response_cycle,
+                     event_name, arrival < 0 ? "" : $sformatf(" at cycle %0d", arrival)));
+  endfunction
+
+  // Check the responses of a burst against one event. A STATUS word shows the new state when it
+  // has any of the bits in new_set set or any of the bits in new_clear clear.
+  task automatic check_burst(input logic [3:0] code, input string event_name, input logic [31:0] headers[$],
+                             input logic [3:0] statuses[$], input logic [31:0] data[$], input longint cycles[$],
+                             input longint taken_at[$], input logic [31:0] new_set, input logic [31:0] new_clear,
+                             input logic [31:0] old_set, input logic [31:0] old_clear, output int earlier, output int later);
+    bit shows_new;
+    earlier = 0;
+    later = 0;
+    foreach (headers[i]) begin
+      shows_new = 1'b0;
+      if (headers[i][31:28] == READ) begin
+        if (statuses[i] != OK)
+          fail($sformatf("READ STATUS answered %0d", statuses[i]));
+        shows_new = (data[i] & new_set) != 0 || (~data[i] & new_clear) != 0;
+        if (shows_new)
+          later++;
+        else if ((data[i] & old_set) == old_set && (~data[i] & old_clear) == old_clear)
+          earlier++;
+        if (shows_new)
+          expect_after_event(code, event_name, cycles[i], taken_at[i], $sformatf("STATUS %h", data[i]));
+      end else begin
+        if (statuses[i] == OK) begin
+          later++;
+          expect_after_event(code, event_name, cycles[i], taken_at[i], $sformatf("%s answered OK", headers[i][31:28] == START ? "START" : "RESUME"));
+        end else if (statuses[i] == BUSY) begin
+          earlier++;
+        end else begin
+          fail($sformatf("packet %h answered %0d", headers[i], statuses[i]));
+        end
+      end
+    end
+    $display("bench: %0d packets taken at cycles %0d to %0d, %0d decided before %s and %0d after it, which arrived at cycle %0d",
+             headers.size(), taken_at[0], taken_at[$], earlier, event_name, later, event_arrival(code));
+    if (earlier == 0 || later == 0)
+      fail($sformatf("the packets did not straddle the change that %s reports", event_name));
+  endtask
+
+  // Release the last word of an update's send two core edges ahead and send one packet whose
+  // header is taken at the edge after the one that takes the word
+  task automatic update_done_order(input logic [31:0] header, output logic [3:0] status, output logic [31:0] data);
+    logic [3:0]  statuses[$];
+    logic [31:0] values[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [31:0] headers[$];
+    logic [19:0] argument;
+    longint      release_cycle;
+    int          count;
+    count = 0;
+    while (!(m_coef_valid === 1'b1 && m_coef_addr == 6'd63) && count < 30000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (count >= 30000) begin
+      fail("the update never offered its last coefficient");
+      return;
+    end
+    @(posedge core_clk);
+    #0.2;
+    release_cycle = u_config.cycle;
+    u_coefficients.hold_last = 1'b0;
+    headers = '{header};
+    packet_burst(headers, statuses, values, cycles, taken_at);
+    status = statuses[0];
+    data   = values[0];
+    if (u_coefficients.last_word_cycle != release_cycle + 2 || taken_at[0] != release_cycle + 3)
+      fail($sformatf("last coefficient taken at cycle %0d and packet %h at %0d, expected %0d and %0d",
+                     u_coefficients.last_word_cycle, header, taken_at[0], release_cycle + 2, release_cycle + 3));
+    $display("bench: last coefficient taken at cycle %0d, packet %h at %0d answered %0d (data %h) at cycle %0d, UPDATE_DONE at %0d",
+             u_coefficients.last_word_cycle, header, taken_at[0], status, data, cycles[0], event_arrival(UPDATE_DONE));
+    if (header[31:28] == START ? status == OK : (data[0] == 1'b0 || data[4] == 1'b0))
+      expect_after_event(UPDATE_DONE, "UPDATE_DONE", cycles[0], taken_at[0],
+                         header[31:28] == START ? "START answered OK" : $sformatf("STATUS %h", data));
+    u_config.wait_event(UPDATE_DONE, 100, argument);
+  endtask
+
+  // A sample reset in a capture while STATUS reads arrive back to back
+  task automatic update_aborted_order(input real fall_after);
+    logic [31:0] headers[$];
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    bit          burst_done;
+    int          earlier;
+    int          later;
+    traffic(1'b1, 0, 0);
+    start_update();
+    wait_root(76);
+    repeated({READ, 8'd0, 12'd0, STATUS}, 16, headers);
+    @(posedge core_clk);
+    #0.2;
+    burst_done = 1'b0;
+    fork
+      begin
+        packet_burst(headers, statuses, data, cycles, taken_at);
+        burst_done = 1'b1;
+      end
+    join_none
+    #(fall_after);
+    pulse_reset(1'b0, 1'b1, 10.0);
+    while (!burst_done)
+      @(posedge core_clk);
+    check_burst(UPDATE_ABORTED, "UPDATE_ABORTED", headers, statuses, data, cycles, taken_at,
+                32'h0, 32'h0000_0001, 32'h0000_0001, 32'h0, earlier, later);
+    u_config.wait_event(UPDATE_ABORTED, 100, argument);
+    settle_traffic();
+  endtask
+
+  // The identity send after a core reset waits on its last word while STATUS reads arrive
+  task automatic ready_order(input int release_after);
+    logic [31:0] headers[$];
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    bit          burst_done;
+    int          earlier;
+    int          later;
+    int          count;
+    int unsigned sends;
+    u_coefficients.hold_last = 1'b1;
+    sends = u_coefficients.sends;
+    pulse_reset(1'b1, 1'b0, 10.0);
+    count = 0;
+    while (!(m_coef_valid === 1'b1 && m_coef_addr == 6'd63) && count < 2000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (count >= 2000)
+      fail("the identity send never offered its last word");
+    repeated({READ, 8'd0, 12'd0, STATUS}, 14, headers);
+    @(posedge core_clk);
+    #0.2;
+    burst_done = 1'b0;
+    fork
+      begin
+        packet_burst(headers, statuses, data, cycles, taken_at);
+        burst_done = 1'b1;
+      end
+    join_none
+    wait_core(release_after);
+    #0.2;
+    u_coefficients.hold_last = 1'b0;
+    while (!burst_done)
+      @(posedge core_clk);
+    check_burst(READY, "READY", headers, statuses, data, cycles, taken_at,
+                32'h0, 32'h0000_0010, 32'h0000_0010, 32'h0, earlier, later);
+    u_config.wait_event(READY, 100, argument);
+    if (u_coefficients.sends != sends + 1)
+      fail("no identity send before READY");
+  endtask
+
+  // The drain of a switch waits on m_ref_tready. STATUS reads or RESUMEs arrive back to back from
+  // a chosen cycle after its release. Any RESUME of a burst may end the pause, so the readies are
+  // held to low only until SWITCH_DONE arrives.
+  task automatic switch_done_order(input logic [31:0] headers[$], input int burst_after);
+    logic [3:0]  statuses[$];
+    logic [31:0] data[$];
+    longint      cycles[$];
+    longint      taken_at[$];
+    logic [19:0] argument;
+    bit          burst_done;
+    int          earlier;
+    int          later;
+    bit          closed;
+    traffic(1'b1, 0, 0);
+    wait_root(20);
+    u_actuator.stall = 1'b1;
+    wait_root(20);
+    request_switch(root_select_b);
+    close_inputs(closed);
+    wait_core(20);
+    if (m_ref_tvalid !== 1'b1)
+      fail("no beat held in the pass-through for the switch");
+    align_to_sample_clock();
+    u_actuator.stall = 1'b0;
+    wait_core(burst_after);
+    #0.2;
+    burst_done = 1'b0;
+    fork
+      begin
+        packet_burst(headers, statuses, data, cycles, taken_at);
+        burst_done = 1'b1;
+      end
+      begin
+        while (event_arrival(SWITCH_DONE) < 0 && !burst_done)
+          @(posedge core_clk);
+        #0.2;
+        if (headers[0][31:28] == RESUME)
+          inputs_closed = 1'b0;
+        else
+          pause_expected = event_arrival(SWITCH_DONE) >= 0;
+      end
+    join_none
+    while (!burst_done)
+      @(posedge core_clk);
+    #0.3;
+    check_burst(SWITCH_DONE, "SWITCH_DONE", headers, statuses, data, cycles, taken_at,
+                32'h0000_0004, 32'h0000_0002, 32'h0000_0002, 32'h0000_0004, earlier, later);
+    u_config.wait_event(SWITCH_DONE, 100, argument);
+    root_switching = 1'b0;
+    if (headers[0][31:28] == READ)
+      resume();
+    settle_traffic();
+  endtask
+
   // Status precedence, events due in one cycle, and a switch right behind RESUME
   task automatic test_orders();
     logic [31:0] data;
@@ -1550,6 +2261,8 @@ module dpd_estimator_tb;
     int          centre;
     int          together;
     int unsigned delivered;
+    logic [31:0] headers[$];
+    logic [3:0]  value_status;
     power_up();
     read_lanes();
     traffic(1'b1, 0, 0);
@@ -1659,6 +2372,43 @@ module dpd_estimator_tb;
     settle_traffic();
     if (u_actuator.delivered == delivered)
       fail("no beat through after the switches");
+
+    // Check that events leave ahead of responses that read the state they report, with packets
+    // decided in the cycles around each change
+    $display("bench: UPDATE_ABORTED against STATUS reads back to back");
+    configure(256, 0, 32'h0000_1000, 1);
+    for (int phase = 0; phase < 4; phase++)
+      update_aborted_order(5.9 + 0.851 * phase);
+
+    $display("bench: READY against STATUS reads back to back");
+    for (int phase = 0; phase < 4; phase++)
+      ready_order(4 + phase);
+
+    // A START and then a STATUS read at the edge after the one that takes the last coefficient.
+    // The START runs the next update, whose capture ends before the reference stream stops.
+    $display("bench: UPDATE_DONE against a START and a STATUS read");
+    configure(16, 0, 32'h0000_1000, 1);
+    traffic(1'b1, 0, 0);
+    u_coefficients.hold_last = 1'b1;
+    start_update();
+    update_done_order({START, 8'd0, 20'd0}, value_status, status);
+    u_coefficients.hold_last = 1'b1;
+    if (value_status != OK)
+      start_update();
+    wait_root(100);
+    traffic(1'b0, 0, 0);
+    update_done_order({READ, 8'd0, 12'd0, STATUS}, value_status, status);
+    u_coefficients.hold_last = 1'b0;
+    settle_traffic();
+
+    $display("bench: SWITCH_DONE against STATUS reads and RESUMEs back to back in mode B");
+    clock_switch(1'b1);
+    repeated({READ, 8'd0, 12'd0, STATUS}, 30, headers);
+    for (int phase = 0; phase < 4; phase++)
+      switch_done_order(headers, phase);
+    repeated({RESUME, 8'd0, 20'd0}, 40, headers);
+    for (int phase = 0; phase < 4; phase++)
+      switch_done_order(headers, phase);
     print_figures();
   endtask
 
@@ -1757,6 +2507,8 @@ module dpd_estimator_tb;
       watchdog_ns = 900000.0;
     if ($value$plusargs("test=%s", name) && name == "two_updates")
       watchdog_ns = 700000.0;
+    if ($value$plusargs("test=%s", name) && name == "reset_smp")
+      watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
