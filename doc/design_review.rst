@@ -209,7 +209,10 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
        hold buffers in run 011
      - Serious
      - Each memory is clocked at least 50 ps (SS) ahead of the earliest register that
-       launches into it, from a tree net above its nearest register
+       launches into it, from a tree net above its nearest register, through a buffer
+       beside that net's driver and one beside the memory. With the second buffer alone,
+       taps that several memories share grew late together on the netlist of run 030, and
+       the memories' clocks ended after their registers
      - ``make clock-tree`` (memory lead at every corner, and its test on a netlist with a
        bank moved back onto a leaf); sign-off ``slack`` (hold at FF)
    * - OWN-6
@@ -220,3 +223,39 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - A clock ECO on the routed design moves the late gates of a domain over its limit
        one level up the tree
      - ``make clock-tree``, runs 014 and 015
+   * - OWN-7
+     - The Gram store added each product rounded by 2^10. At about -28 dBFS a beam the
+       third-order diagonal entries added 0 while their products with first-order terms
+       did not, so the stored matrix was indefinite and CG raised the fit error by orders
+       of magnitude
+     - Serious
+     - The build rounds each term by 2^5 and adds exact products, so the stored matrix is
+       the Gram matrix of the rounded terms. The correlation rounds by 2^5 with ties to
+       even, which adds no bias
+     - Model ``test_update_lowers_fit_error``, ``test_hermitian_positive_semidefinite``,
+       ``test_round_half_to_even`` and ``test_low_level_updates_converge`` (32 iterations);
+       bench ``mode_b`` (case ``n256_low_level``) and every case against the model
+   * - OWN-8
+     - A core reset alone in a clock switch or the pause reset the sequence and its hold,
+       so the sample handshakes reopened on the new clock without ``RESUME``
+     - Serious
+     - The sequence is reset only when both resets are in effect, like the select, and
+       halts during a core reset alone
+     - Bench ``reset_core`` (core reset in the pause, and at four points of a switch)
+   * - OWN-9
+     - A ``START`` at the end of a sample reset could reach the sample domain while it was
+       still in reset and be lost (the update hung), or arm a capture that the core had
+       already abandoned (the next update took its words)
+     - Serious
+     - The core abandons a start that meets either domain's copy of the sample reset and
+       sends nothing to the sample domain
+     - Bench ``reset_smp`` (``START`` at each core edge around the end of a sample reset in
+       modes A and B, with a capture left in the FIFOs by each reset); sign-off
+       ``faults``, fault ``read_pointer_reset``
+   * - OWN-10
+     - Events entered the response queue two edges after the state that they report, so a
+       response decided on the new state left first
+     - Minor
+     - Each event is queued in the cycle in which ``STATUS`` shows its change
+     - Bench ``orders`` (``UPDATE_DONE``, ``UPDATE_ABORTED``, ``SWITCH_DONE`` and ``READY``
+       against back-to-back packets)

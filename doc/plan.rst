@@ -439,10 +439,12 @@ of hold on every input, and no launching register's clock-to-output at FF is bel
 clocked with its registers needs hold buffers on every input. Loaded registers are slower
 (the path into bank G6 that run 012 traced had 46 ps), but the lead is sized for the
 fastest, so that no memory input needs a hold buffer. The memories'
-clock pins are therefore left out of the tree while it is built. Each memory then gets a
-clock buffer of its own, placed beside its nearest register and tapped on the tree net
-above that register at which the memory's clock arrives at least 50 ps (at SS) before the
-earliest of its launching registers. At FF the lead must cover the 50 ps of hold, 8 ps of
+clock pins are therefore left out of the tree while it is built. Each memory then gets two
+clock buffers of its own, one beside its nearest register and one beside the driver of the
+tree net above that register at which the memory's clock arrives at least 50 ps (at SS)
+before the earliest of its launching registers. The second buffer drives the wire between
+them, so that the tap carries a short stub alone and memories that share a tap do not
+delay it for each other. At FF the lead must cover the 50 ps of hold, 8 ps of
 hold uncertainty and 10 ps of margin, less the 35 ps of clock-to-output and about 5 ps of
 shared tree, which leaves 28 ps. The tree's delays at SS are about 1.7 times those at FF,
 which gives the 50 ps (``MEMORY_LEAD`` in ``flow.mk``). The memories' input paths lose the
