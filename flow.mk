@@ -33,6 +33,9 @@ CLOCK_FAST_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_FF_nldm_220122.lib.
 # How far each memory's clock leads the earliest register that launches into it, in ps at SS
 # (derived in doc/plan.rst, Clocks)
 MEMORY_LEAD ?= 50
+# The tree stage aims 10 ps further ahead, for what the routed wires take back (6.7 ps at the
+# q file in run 030)
+MEMORY_TAP_LEAD ?= $(shell echo $$(( $(MEMORY_LEAD) + 10 )))
 VT_TAG = $(patsubst %VT,%,$(1))
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(FLOW_VTS) $(CLOCK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
@@ -125,11 +128,11 @@ place: $(FLOW_DIR)/placed.odb
 
 CORNER_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_SHIFT_SDC=constraints/dpd_estimator_shift.sdc \
     FLOW_CLOCK_SLOW_LIBS="$(CLOCK_SLOW_LIBS)" FLOW_CLOCK_FAST_LIBS="$(CLOCK_FAST_LIBS)" FLOW_CLOCK_VT=$(call VT_TAG,$(CLOCK_VT)) \
-    FLOW_CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FLOW_MEMORY_LEAD=$(MEMORY_LEAD)
+    FLOW_CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FLOW_MEMORY_LEAD=$(MEMORY_TAP_LEAD)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/placed.odb always
 	@$(call stamp,$@,$(FLOW_DIR)/placed.def $(wildcard constraints/*) flow/cts.tcl flow/hold_shift.tcl \
-	    flow/libraries.tcl $(PNR_HOOKS)/stage_options.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS) $(DONT_USE) $(CLOCK_BUFFERS) $(MEMORY_LEAD))
+	    flow/libraries.tcl $(PNR_HOOKS)/stage_options.tcl,$(LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS) $(DONT_USE) $(CLOCK_BUFFERS) $(MEMORY_TAP_LEAD))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	@echo "cts: running the clock tree stage"

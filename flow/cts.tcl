@@ -182,37 +182,54 @@ dict for {name entries} $memory_leaves {
     }
     set pins [lmap entry $entries {get_pins $name/[[[lindex $entry 0] getMTerm] getName]}]
     lassign [[lindex $entries 0 1] getLocation] x y
-    set local [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins -buffer_name memory_clock \
+    set local [insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $pins -buffer_name memory_clock \
         -net_name memory_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set buffer [insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [list [get_pins [$local getName]/A]] \
         -buffer_name memory_clock -net_name memory_clock -location [driver_location $tap]]
     dict set memory_buffers $name $buffer
 }
 
-# Measure each memory's lead and move a tap that falls short one level up, at most five times
-for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
+# Move a memory's first buffer onto a tree net, beside that net's driver
+proc move_tap {buffer net} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [driver_location $net] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+# Try each memory's tap on every tree net below the root, from the leaf up, and keep the lowest that
+# gives the lead, else the one that clocks the memory earliest. A second pass tries again those that
+# the other memories' buffers made late. The root net is left alone, since every register hangs on it.
+for {set pass 0} {$pass < 2} {incr pass} {
     dict for {name entries} $memory_leaves {
         lassign [dict get $memory_taps $name] ancestors level target earliest launching
-        set arrival [clock_arrival [get_pins $name/[[[lindex $entries 0 0] getMTerm] getName]]]
-        if {$round == 5 || $arrival <= $target || $level >= [llength $ancestors] - 1} {
+        set buffer [dict get $memory_buffers $name]
+        set pin [get_pins $name/[[[lindex $entries 0 0] getMTerm] getName]]
+        estimate_parasitics -placement
+        if {[clock_arrival $pin] <= $target} {
             continue
         }
-        incr level
-        set buffer [dict get $memory_buffers $name]
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $ancestors $level 0]
-        lassign [driver_location [lindex $ancestors $level 0]] x y
-        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        dict set memory_taps $name [list $ancestors $level $target $earliest $launching]
-        incr moved
-    }
-    if {!$moved} {
-        break
+        set best_level $level
+        set best_arrival ""
+        for {set candidate 0} {$candidate < [llength $ancestors] - 1} {incr candidate} {
+            move_tap $buffer [lindex $ancestors $candidate 0]
+            estimate_parasitics -placement
+            set arrival [clock_arrival $pin]
+            if {$best_arrival eq "" || $arrival < $best_arrival} {
+                set best_level $candidate
+                set best_arrival $arrival
+            }
+            if {$arrival <= $target} {
+                break
+            }
+        }
+        move_tap $buffer [lindex $ancestors $best_level 0]
+        dict set memory_taps $name [list $ancestors $best_level $target $earliest $launching]
     }
 }
+estimate_parasitics -placement
 dict for {name entries} $memory_leaves {
     lassign [dict get $memory_taps $name] ancestors level target earliest launching
     set arrival [clock_arrival [get_pins $name/[[[lindex $entries 0 0] getMTerm] getName]]]
