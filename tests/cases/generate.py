@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -26,6 +27,7 @@ CASES = [
     dict(name="n16_full_scale", capture_len=16, delay=1, iterations=8, seed=26, full_scale=True),
     dict(name="n128_cancellation", capture_len=128, delay=0, iterations=3, seed=27, cancellation=True),
     dict(name="n256_low_level", capture_len=256, delay=0, iterations=32, seed=28, known_terms=1500),
+    dict(name="n48_sum_cancellation", capture_len=48, delay=0, iterations=3, seed=44, sum_cancellation=True),
 ]
 
 # Cancellation case: row 0's correlation is a power of two, and the others are searched so that
@@ -35,6 +37,17 @@ CANCEL_TERMS = (0, 1, 2, 3, 12, 13, 14, 15)
 CANCEL_ROW = 0
 CANCEL_GAIN = (1 << 14, 0)
 CANCEL_SEARCH = 40
+
+
+# Sum cancellation case: beams 0 and 1 carry runs of large real samples, so that neighbouring taps
+# correlate. Rows 0 and 1 are the only terms of their p'q slots, and the others are searched so that
+# the first p'q sum adds p_0 q_0 = 2^m and p_1 q_1 = -(2^24 - 1) 2^(m-24). The aligned difference then
+# has its leading one at bit 2, and the sum, alpha and the solution depend on that normalization.
+SUM_SLOTS = (0, 1)
+SUM_FREE = (2, 3, 14, 15)
+SUM_TOP = 1 << 15
+SUM_GRID = 4000
+SUM_SEARCH = 400
 
 
 def write_hex(path, words, digits):
@@ -77,14 +90,20 @@ def cancellation_samples(generator, count):
     return [generator.randint(-127, 127) for _ in range(size)], [generator.randint(-127, 127) for _ in range(size)]
 
 
-def first_residual(store, correlation):
-    """r_0 and alpha*q_0 of the first residual sweep, as F32 words."""
+def first_products(store, correlation):
+    """r, q and the p'q terms of the first iteration, as F32 words."""
     r = [(f32.i2f(int(re), -20), f32.i2f(int(im), -20)) for re, im in correlation]
-    rr = f32.sum4([f32.energy(re, im) for re, im in r])
     lane_re, lane_im = store.lane_matrix()
     q = cg.lane_product(lane_re, lane_im, r, cg.largest_exponent(r) + 1)
-    pq = f32.sum4([f32.real_product(p_re, p_im, q_re, q_im) for (p_re, p_im), (q_re, q_im) in zip(r, q)])
-    alpha = f32.fmul(rr, f32.frecip(pq))
+    terms = [f32.real_product(p_re, p_im, q_re, q_im) for (p_re, p_im), (q_re, q_im) in zip(r, q)]
+    return r, q, terms
+
+
+def first_residual(store, correlation):
+    """r_0 and alpha*q_0 of the first residual sweep, as F32 words."""
+    r, q, terms = first_products(store, correlation)
+    rr = f32.sum4([f32.energy(re, im) for re, im in r])
+    alpha = f32.fmul(rr, f32.frecip(f32.sum4(terms)))
     return r[CANCEL_ROW][0], f32.fmul(alpha, q[CANCEL_ROW][0])
 
 
@@ -140,6 +159,92 @@ def cancellation_correlation(generator, store):
     raise AssertionError("no correlation gives the deepest cancellation")
 
 
+def run_samples(generator, count):
+    """Real samples of beams 0 and 1 in runs of 3 to 6 of one sign, 100 <= |x| < 128."""
+    beams = []
+    for _ in range(2):
+        samples, level = [], generator.choice((1, -1))
+        while len(samples) < count + 3:
+            samples += [level * generator.randint(100, 127) for _ in range(generator.randint(3, 6))]
+            level = -level
+        beams.append(samples[:count + 3])
+    return beams
+
+
+def pair_partner(major):
+    """The word that leaves the aligned difference of major = 2^m with its leading one at bit 2."""
+    sign, exponent, mantissa = f32.fields(major)
+    if mantissa != f32.HIDDEN:
+        return None
+    return f32.pack(sign ^ 1, (1 << 24) - 1, exponent - 1)
+
+
+def slot_product(value, row_sum):
+    """p q of one row while the largest correlation is in [2^15, 2^16), so p18 = 2c."""
+    return f32.fmul(f32.i2f(value, -20), f32.i2f(2 * row_sum, -41))
+
+
+def partner_rows(major, value):
+    """(G c)_1 that gives p_1 q_1 = pair_partner(major) for c_1 = value."""
+    partner = pair_partner(major)
+    ideal = abs(f32.to_fraction(major)) * 2 ** 60 / abs(value)
+    low = int(ideal * (1 - Fraction(1, 1 << 22))) - 1
+    return [sign * row for row in range(low, int(ideal) + 2) for sign in (1, -1)
+            if slot_product(value, sign * row) == partner]
+
+
+def sum_cancellation_correlation(generator, store):
+    """Correlation of the eight terms that gives the deepest cancellation in the first p'q sum.
+
+    c_0 is 2^15 and c_1 is drawn. (G c)_0 must be a power of two and (G c)_1 must give the partner
+    product, two linear rows in c_2, c_3, c_14 and c_15, which are solved for c_2 and c_3 over a
+    grid of c_14 and c_15."""
+    lane_re, _ = store.lane_matrix()
+    rows = np.array([[int(lane_re[i, j]) for j in SUM_FREE] for i in SUM_SLOTS], dtype=np.int64)
+    det = rows[0, 0] * rows[1, 1] - rows[0, 1] * rows[1, 0]
+    assert det != 0
+    grid = np.random.default_rng(generator.randrange(1 << 32))
+    for _ in range(SUM_SEARCH):
+        values = {index: 0 for index in CANCEL_TERMS}
+        values[0] = SUM_TOP
+        values[1] = generator.choice((1, -1)) * generator.randint(1 << 12, (1 << 16) - 1)
+        beam1_tap2 = grid.integers(-SUM_GRID, SUM_GRID + 1, 4096)
+        beam1_tap3 = grid.integers(-SUM_GRID, SUM_GRID + 1, 4096)
+        fixed_part = [int(lane_re[i, 0]) * values[0] + int(lane_re[i, 1]) * values[1] for i in SUM_SLOTS]
+        for level in range(18, 26):
+            for sign in (1, -1):
+                major = slot_product(SUM_TOP, sign << level)
+                if pair_partner(major) is None:
+                    continue
+                for partner_row in partner_rows(major, values[1]):
+                    want_0 = (sign << level) - fixed_part[0] - rows[0, 2] * beam1_tap2 - rows[0, 3] * beam1_tap3
+                    want_1 = partner_row - fixed_part[1] - rows[1, 2] * beam1_tap2 - rows[1, 3] * beam1_tap3
+                    first = want_0 * rows[1, 1] - want_1 * rows[0, 1]
+                    second = rows[0, 0] * want_1 - rows[1, 0] * want_0
+                    solved = (first % det == 0) & (second % det == 0)
+                    solved &= (np.abs(first // det) < 2 * SUM_TOP) & (np.abs(second // det) < 2 * SUM_TOP)
+                    for k in np.nonzero(solved)[0]:
+                        values.update({2: first[k] // det, 3: second[k] // det, 14: int(beam1_tap2[k]), 15: int(beam1_tap3[k])})
+                        values = {index: int(value) for index, value in values.items()}
+                        if deepest_sum(store, sum_correlation(values)):
+                            return values
+    raise AssertionError("no correlation gives the deepest p'q cancellation")
+
+
+def sum_correlation(values):
+    correlation = np.zeros((64, 2), dtype=np.int64)
+    for index, value in values.items():
+        correlation[index, 0] = value
+    return correlation
+
+
+def deepest_sum(store, correlation):
+    """Rows 0 and 1 alone in their slots, and p_1 q_1 the partner of p_0 q_0 = 2^m."""
+    _, _, terms = first_products(store, correlation)
+    alone = all(f32.is_zero(terms[index]) for index in range(64) if index % 4 in SUM_SLOTS and index not in SUM_SLOTS)
+    return alone and terms[1] == pair_partner(terms[0])
+
+
 def cancellation_observation(generator, beam0, beam1, count, wanted):
     """Observation that gives the wanted correlation: least-squares steps, then a walk."""
     columns = []
@@ -182,6 +287,23 @@ def cancellation_streams(seed, count):
     history[:, 0, 0] = beam0
     history[:, 1, 0] = beam1
     wanted = cancellation_correlation(generator, gram.build(basis.terms(history)))
+    observation_i = cancellation_observation(generator, beam0, beam1, count, wanted)
+    reference = np.zeros((LEAD_IN + count + 8, 4, 2), dtype=np.int64)
+    observation = np.zeros((LEAD_IN + count + 8, 2), dtype=np.int64)
+    for k in range(count + 3):
+        reference[LEAD_IN - 3 + k, 0, 0] = beam0[k]
+        reference[LEAD_IN - 3 + k, 1, 0] = beam1[k]
+    observation[LEAD_IN:LEAD_IN + count, 0] = observation_i
+    return reference, observation
+
+
+def sum_cancellation_streams(seed, count):
+    generator = random.Random(seed)
+    beam0, beam1 = run_samples(generator, count)
+    history = np.zeros((count + 3, 4, 2), dtype=np.int64)
+    history[:, 0, 0] = beam0
+    history[:, 1, 0] = beam1
+    wanted = sum_cancellation_correlation(generator, gram.build(basis.terms(history)))
     observation_i = cancellation_observation(generator, beam0, beam1, count, wanted)
     reference = np.zeros((LEAD_IN + count + 8, 4, 2), dtype=np.int64)
     observation = np.zeros((LEAD_IN + count + 8, 2), dtype=np.int64)
@@ -235,7 +357,7 @@ def generate(case, out, with_gram):
     neighbours = loop.Loop(delay=settings.delay, seed=case["seed"], rms=case.get("rms", 0.25),
                            wideband=case.get("wideband", False))
     settings.gain = (-32768, 32767) if case.get("full_scale") else neighbours.gain_register()
-    if case.get("cancellation"):
+    if case.get("cancellation") or case.get("sum_cancellation"):
         settings.gain = CANCEL_GAIN
     if case.get("known_terms"):
         settings.gain = (1 << 12, 0)
@@ -251,6 +373,8 @@ def generate(case, out, with_gram):
             reference, observation = full_scale_streams(case["seed"], beats)
         elif case.get("cancellation"):
             reference, observation = cancellation_streams(case["seed"], settings.capture_len)
+        elif case.get("sum_cancellation"):
+            reference, observation = sum_cancellation_streams(case["seed"], settings.capture_len)
         elif case.get("known_terms"):
             reference, observation = known_terms_streams(case["seed"], settings.capture_len, case["known_terms"])
         else:
@@ -258,6 +382,9 @@ def generate(case, out, with_gram):
         result = update.run(update.capture(reference, observation, LEAD_IN, settings), settings, x)
         if case.get("cancellation"):
             check_cancellation(result)
+        if case.get("sum_cancellation"):
+            assert deepest_sum(result.gram, result.correlation)
+            assert not result.solution.stopped_early
         error = result.error.astype(float)
         power = 10 * np.log10((error ** 2).sum() / max(1.0, (result.capture.reference[3:].sum(axis=1).astype(float) ** 2).sum()))
         print(f"{case['name']} update {index}: N {settings.capture_len} d {settings.delay} "
