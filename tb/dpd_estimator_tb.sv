@@ -971,6 +971,7 @@ module dpd_estimator_tb;
   string case_two_updates   = "n256_two_updates";
   string case_cancellation  = "n128_cancellation";
   string case_low_level     = "n256_low_level";
+  string case_sum_cancel    = "n48_sum_cancellation";
 
   logic [63:0] vector_a[64];
   bit          switch_requested;
@@ -2473,6 +2474,7 @@ module dpd_estimator_tb;
       fail($sformatf("STATUS %h after an all-zero capture", status));
 
     run_case(case_cancellation, 0, 1'b1);
+    run_case(case_sum_cancel, 0, 1'b1);
     settle_traffic();
     check_latency("at the end", worst);
     print_figures();
