@@ -15,6 +15,8 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci function route-check route-timing early-routed floorplan-check-test floorplan-final script-tests signoff
 SIGNOFF_THREADS ?= 4
+# Timing sessions of make views side by side, each holding the final layout
+VIEWS_JOBS ?= 3
 # --record renews runs/signoff.csv from the whole run, and --release applies the release bars
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
@@ -75,7 +77,7 @@ SIGNOFF_CHECKS ?= scan-shift reset-sim clock-tree vt-share floorplan-final scrip
 signoff: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	@status=0; \
 	echo "signoff: make views"; \
-	$(MAKE) -j 3 views || { echo "signoff: views failed"; status=1; }; \
+	$(MAKE) -j $(VIEWS_JOBS) views || { echo "signoff: views failed"; status=1; }; \
 	echo "signoff: whole sign-off run, log in $(SIGNOFF_OUT)/full.log"; \
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_THREADS) \
