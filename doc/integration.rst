@@ -111,55 +111,56 @@ The hand-off SDC names one register of each clock as ``-reference_pin``, the one
 arrival is nearest the mean at SS and at FF together. The sign-off and the project's own
 SDC take the register nearest the mean at the one corner they time. The table gives the
 means and the hand-off registers' offsets from them, from ``make port-budgets`` on the
-layout of run 015 (final DEF md5 ``d859cab7d638c239e289b4f23cb2aa60``) in run 025, and
+layout of run 030 (final DEF md5 ``d6f68826c79e3e491da446d6306695d5``) in run 030, and
 the insertion (the latest arrival, with the 5% late derate) from ``make clock-tree`` in
-run 015.
+run 030.
 
-.. list-table:: Clock arrival at SS / FF in ps (run 025, layout of run 015)
+.. list-table:: Clock arrival at SS / FF in ps (run 030, layout of run 030)
    :header-rows: 1
 
    * - Clock
      - Mode
      - Mean (reference point)
      - Hand-off register's offset
-     - Insertion (run 015)
+     - Insertion (run 030)
    * - ``core_clk``
      - func_a
-     - 302.8 / 198.7
-     - +0.00 / -0.03
-     - 358.8 / 234.7
+     - 287.6 / 186.0
+     - +0.02 / +0.02
+     - 339.6 / 222.1
    * - ``core_clk``
      - func_b
-     - 302.8 / 198.7
-     - +0.00 / -0.03
-     - 358.8 / 234.7
+     - 287.6 / 186.0
+     - +0.02 / +0.02
+     - 339.6 / 222.1
    * - ``smp_clk``
      - func_a
-     - 330.9 / 210.6
-     - -0.09 / -0.10
-     - 391.6 / 252.6
+     - 310.9 / 195.5
+     - -0.04 / +0.03
+     - 370.8 / 229.2
    * - ``smp_clk``
      - func_b
-     - 331.4 / 211.1
-     - -0.08 / -0.10
-     - 391.4 / 252.6
+     - 313.4 / 196.8
+     - -0.04 / +0.03
+     - 372.5 / 230.0
    * - ``scan_clk``
      - shift
-     - 347.9 / 216.1
-     - +0.13 / -0.13
+     - 352.0 / 216.4
+     - +0.01 / +0.02
      - not reported
 
-``make clock-tree`` gives higher means (326.9 ps on ``core_clk`` and 360.2 ps on the sample
-root at SS, run 015) because it averages each register's latest arrival with the 5% late
-derate, where the reference point lies midway between the earliest and the latest arrival.
+``make clock-tree`` gives higher means (312.7 ps on ``core_clk`` and 338.3 ps on the sample
+root in ``func_a`` at SS, run 030) because it averages each register's latest arrival with
+the 5% late derate, where the reference point lies midway between the earliest and the
+latest arrival.
 The insertion of ``scan_clk`` is not reported by ``make clock-tree``.
 
 The sign-off and the hand-off SDC count from different registers, so their port slacks can
 differ. The timer counts a budget from the reference register's own early or late arrival,
 not from their midpoint, so two registers equally near the mean can move a port by half the
 difference of their early-to-late spreads. Over every port, mode and corner the largest
-difference is 2.5 ps, in shift at SS, and 1.9 ps in ``func_a`` and ``func_b`` (run 025,
-``make handoff-sdc-check``), although the hand-off registers lie within 0.13 ps of the mean.
+difference is 1.2 ps, in ``func_a`` and ``func_b`` at FF, and 0.2 ps in shift (run 030,
+``make handoff-sdc-check``), although the hand-off registers lie within 0.04 ps of the mean.
 
 Block's use of its share
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +171,7 @@ extracts it, with the project's SDC and the sign-off's analysis settings. The bl
 its share less this slack. In shift the row gives the worst over every data port and the
 test ports.
 
-.. list-table:: Worst setup slack in ps (run 025, layout of run 015)
+.. list-table:: Worst setup slack in ps (run 030, layout of run 030)
    :header-rows: 1
 
    * - Interface
@@ -183,66 +184,66 @@ test ports.
    * - Reference
      - A
      - 576 ps
-     - 118.4
-     - 347.1
-     - 210.6
-     - 362.9
+     - 150.0
+     - 374.2
+     - 240.9
+     - 384.9
    * - Reference
      - B
      - 1,153 ps
-     - 694.9
-     - 923.6
-     - 787.1
-     - 939.4
+     - 726.5
+     - 950.7
+     - 817.5
+     - 961.4
    * - Observation
      - A
      - 476 ps
-     - 163.2
-     - 334.3
-     - 213.6
-     - 320.6
+     - 204.7
+     - 354.5
+     - 261.3
+     - 367.7
    * - Observation
      - B
      - 953 ps
-     - 639.7
-     - 810.8
-     - 690.0
-     - 797.1
+     - 681.2
+     - 831.0
+     - 737.8
+     - 844.2
    * - Coefficients
      - A
      - 395 ps
-     - 61.1
-     - 213.4
-     - 78.8
-     - 225.1
+     - 26.0
+     - 199.4
+     - 84.2
+     - 214.2
    * - Coefficients
      - B
      - 395 ps
-     - 61.1
-     - 213.4
-     - 78.8
-     - 225.1
+     - 26.0
+     - 199.4
+     - 84.2
+     - 214.2
    * - Configuration
      - A
      - 355 ps
-     - 29.3
-     - 171.2
-     - 60.6
-     - 202.1
+     - 7.1
+     - 176.8
+     - 60.4
+     - 196.3
    * - Configuration
      - B
      - 355 ps
-     - 29.3
-     - 171.2
-     - 60.6
-     - 202.1
+     - 7.1
+     - 176.8
+     - 60.4
+     - 196.3
    * - Every data port and test
      - shift
      - 6,700 ps
-     - 6,161.9
-     - 6,434.7
-     - 6,107.1
-     - 6,393.6
+     - 6,143.3
+     - 6,430.9
+     - 6,118.6
+     - 6,401.4
 
 Hold
 ~~~~
@@ -251,9 +252,9 @@ On an input, your data must not change before the reference point, at any corner
 minimum input delay of 0). On an output, the hold requirement of your capturing register,
 counted from the reference point, must be at most 0 ps (a minimum output delay of 0). The
 hold uncertainty is 8 ps. The table gives the block's worst hold slack against those bounds
-(run 025, layout of run 015), which is margin beyond them and not part of the budget.
+(run 030, layout of run 030), which is margin beyond them and not part of the budget.
 
-.. list-table:: Worst hold slack in ps (run 025, layout of run 015)
+.. list-table:: Worst hold slack in ps (run 030, layout of run 030)
    :header-rows: 1
 
    * - Interface
@@ -264,58 +265,58 @@ hold uncertainty is 8 ps. The table gives the block's worst hold slack against t
      - Outputs at FF
    * - Reference
      - A
-     - 75.0
-     - 29.4
-     - 166.9
-     - 81.7
+     - 54.9
+     - 21.6
+     - 175.6
+     - 93.0
    * - Reference
      - B
-     - 75.0
-     - 29.4
-     - 166.9
-     - 81.7
+     - 54.9
+     - 21.6
+     - 175.6
+     - 93.0
    * - Observation
      - A
-     - 93.7
-     - 27.1
-     - 166.4
-     - 91.8
+     - 72.9
+     - 23.0
+     - 160.3
+     - 79.9
    * - Observation
      - B
-     - 93.7
-     - 27.1
-     - 166.4
-     - 91.8
+     - 72.9
+     - 23.0
+     - 160.3
+     - 79.9
    * - Coefficients
      - A
-     - 58.0
-     - 23.5
-     - 105.0
-     - 49.2
+     - 68.4
+     - 28.6
+     - 98.9
+     - 45.9
    * - Coefficients
      - B
-     - 58.0
-     - 23.5
-     - 105.0
-     - 49.2
+     - 68.4
+     - 28.6
+     - 98.9
+     - 45.9
    * - Configuration
      - A
-     - 32.3
-     - 15.4
-     - 179.7
-     - 95.6
+     - 85.3
+     - 26.7
+     - 152.3
+     - 76.0
    * - Configuration
      - B
-     - 32.3
-     - 15.4
-     - 179.7
-     - 95.6
+     - 85.3
+     - 26.7
+     - 152.3
+     - 76.0
    * - Every data port and test
      - shift
-     - 24.0
-     - 11.3
-     - 108.0
-     - 51.0
+     - 30.8
+     - 17.5
+     - 106.3
+     - 51.8
 
 Sample clock insertion in modes A and B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +330,8 @@ clock by that difference. A later root in one mode takes the difference from the
 neighbours' setup on the block's outputs and from their hold on its inputs. The
 neighbours must carry it as skew in both modes, so the specification bounds it at 20 ps.
 Both sources pass the same OR gate and one tree below it, so the two modes differ only in
-their gate cells. In run 015 (commit ``9dc0641``) the difference is 0.3 ps at SS, 0.2 ps
-at typical and 0.0 ps at FF (``make clock-tree``).
+their gate cells. In run 030 (layout of run 030, commit ``87559a6``) the root is later in
+mode B, by 1.7 ps at SS, 1.1 ps at typical and 0.8 ps at FF (``make clock-tree``).
 
 Resets
 ------
@@ -390,7 +391,7 @@ Hand-off views
    * - ``dpd_estimator_MODE.sdc``
      - The constraints of ``func_a``, ``func_b`` and ``shift``, each in one file
 
-The abstract and the nine models of the layout of run 015, written on that extraction, are
+The abstract and the nine models of the layout of run 030, written on that extraction, are
 also kept in ``views/``. Each begins with
 a note that names its generator, and a new build must equal them.
 
@@ -401,7 +402,7 @@ Each hand-off SDC stands alone. It is written from the mode's SDC in ``constrain
 (``flow/handoff_sdc.tcl``), with every port budget resolved to a plain ``set_input_delay``
 or ``set_output_delay`` on the reference register, for example::
 
-   set_input_delay -clock smp_clk -reference_pin [get_pins {u_pass.u_stage_1.skid_data[58]$_DFFE_PP_/CLK}] -max 410 [get_ports {s_ref_tdata[*] s_ref_tvalid m_ref_tready}]
+   set_input_delay -clock smp_clk -reference_pin [get_pins {u_capture.u_obs_fifo.storage[2][4]$_DFFE_PP_/CLK}] -max 410 [get_ports {s_ref_tdata[*] s_ref_tvalid m_ref_tready}]
 
 It holds SDC commands and comments only, with the written reason of every exception, and
 sources no file, so your timing host needs nothing else. Its times are in ps and its loads
@@ -428,7 +429,7 @@ and against ``scan_clk`` in ``shift``. Use each mode's models only in that mode.
 
 Each clock-to-output arc is written as two timing groups. The one marked
 ``sdf_cond : "1'b1"`` holds the early times of the arc and the other its late times (for
-``m_cfg_valid`` at FF in ``func_a``, 316.7 against 332.4 ps in the first entry of the tables).
+``m_cfg_valid`` at FF in ``func_a``, 270.7 against 316.1 ps in the first entry of the tables).
 A timer that reads both takes the later for setup and the earlier for hold, so keep both
 groups when you convert or merge the models.
 
@@ -443,10 +444,10 @@ The resets are different. Each model gives ``core_rst_n`` and ``smp_rst_n`` a se
 against ``core_clk`` and against the mode's sample source (``scan_clk`` in ``shift``), and
 no hold arc. The model writer turns the block's bound on the reset paths
 (``set_max_delay 851 -ignore_clock_latency`` from each reset pin) into an ordinary setup
-check against the clock edge, whose value includes the block's clock insertion (-232 ps
+check against the clock edge, whose value includes the block's clock insertion (-110 ps
 for ``core_rst_n`` against ``core_clk`` at SS in ``func_a``, at the smallest slews). That
-check is not the bound. Inside the block the bound leaves 810 ps of slack on
-``core_rst_n`` and 736 ps on ``smp_rst_n`` at SS (run 025, layout of run 015), so you
+check is not the bound. Inside the block the bound leaves 679 ps of slack on
+``core_rst_n`` and 579 ps on ``smp_rst_n`` at SS (run 030, layout of run 030), so you
 must bound each reset net from its source to the block's pin yourself, with
 ``set_max_delay -ignore_clock_latency`` of at most those figures and
 ``set_false_path -hold``, and keep the models' setup arcs on the reset pins out of that
