@@ -38,8 +38,8 @@ scheme = "synchroniser"
 from = ["u_capture.u_front.overflow_toggle", "u_capture.u_obs_fifo.rd_gray", "u_capture.u_obs_fifo.wr_gray",
     "u_capture.u_ref_fifo.rd_gray", "u_capture.u_ref_fifo.wr_gray", "u_capture.u_store.start_toggle",
     "u_clk.sel_current", "u_clk.u_smp_mux.enable_a", "u_clk.u_smp_mux.enable_b", "u_pass.drained",
-    "u_seq.u_switch.hold"]
-reason = "Gray-coded FIFO pointers, toggles, the sample source select and the mux's enables, each through a two-flop synchronizer"
+    "u_seq.u_switch.hold", "u_capture.u_front.reset_seen"]
+reason = "Gray-coded FIFO pointers, toggles, the sample source select, the mux's enables and the sample domain's reset flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
