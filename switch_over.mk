@@ -7,6 +7,8 @@ SWITCH_SEED ?= 1
 SWITCH_THREADS ?= 2
 SWITCH_NETLIST_THREADS ?= 3
 SWITCH_MEMORY_GB ?= 14
+# The netlist runs take about 49 minutes on an idle machine and more than an hour on a loaded one
+SWITCH_TIMEOUT ?= 10800
 # A commit to take the design, bench and cases from, instead of the working tree
 SWITCH_REVISION ?=
 SWITCH_SOURCE = $(if $(SWITCH_REVISION),--from-commit $(SWITCH_REVISION))
@@ -16,8 +18,8 @@ SWITCH_GATING_CORNERS ?= slow fast
 # Delays of the annotated run: the corner, and how late each domain's inputs arrive (the mean clock
 # arrival at that corner, from make clock-tree)
 SWITCH_SDF_CORNER ?= fast
-SWITCH_SDF_CORE_INPUT_PS ?= 212
-SWITCH_SDF_SAMPLE_INPUT_PS ?= 227
+SWITCH_SDF_CORE_INPUT_PS ?= 201
+SWITCH_SDF_SAMPLE_INPUT_PS ?= 211
 SWITCH_SDF_WINDOW_NS ?=
 # Clock ports delayed by their period less the mean arrival, as CLOCK=PS, for corners whose outputs
 # change after the bench reads them at the falling edge
@@ -33,11 +35,11 @@ switch-over-rtl:
 # The netlist runs wait until the machine has memory to spare for them
 switch-over-netlist:
 	python3 tools/switch_over.py --netlist $(SWITCH_NETLIST) --build $(SWITCH_DIR)/netlist --seed $(SWITCH_SEED) \
-	    --threads $(SWITCH_NETLIST_THREADS) --memory-gb $(SWITCH_MEMORY_GB) $(SWITCH_SOURCE)
+	    --threads $(SWITCH_NETLIST_THREADS) --memory-gb $(SWITCH_MEMORY_GB) --timeout $(SWITCH_TIMEOUT) $(SWITCH_SOURCE)
 
 switch-over-sdf: $(SWITCH_DIR)/gating/func_a_$(SWITCH_SDF_CORNER).log
 	python3 tools/switch_over.py --netlist $(SWITCH_NETLIST) --build $(SWITCH_DIR)/sdf --seed $(SWITCH_SEED) \
-	    --threads $(SWITCH_NETLIST_THREADS) --memory-gb $(SWITCH_MEMORY_GB) $(SWITCH_SOURCE) \
+	    --threads $(SWITCH_NETLIST_THREADS) --memory-gb $(SWITCH_MEMORY_GB) --timeout $(SWITCH_TIMEOUT) $(SWITCH_SOURCE) \
 	    --sdf $(SWITCH_DIR)/routed_$(SWITCH_SDF_CORNER).sdf --core-input-ps $(SWITCH_SDF_CORE_INPUT_PS) \
 	    --sample-input-ps $(SWITCH_SDF_SAMPLE_INPUT_PS) --crossings $(SWITCH_DIR)/crossing_registers.txt \
 	    $(addprefix --clock-delay-ps ,$(SWITCH_SDF_CLOCK_DELAYS)) --phase-reference root \

@@ -160,7 +160,8 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(PORT_SPEF) flow/handoff_sdc.tcl $(wildcard
 # nearest the mean at that corner alone and the hand-off SDC from one register for both corners.
 # The timer counts a budget from the register's own early or late arrival, not from their midpoint,
 # so two registers equally near the mean can move a port by half the difference of their early to
-# late spreads, up to 2.5 ps on this layout (run 025). The tolerance allows that and little more.
+# late spreads, up to 2.5 ps on the layout of run 015 (run 025) and 1.2 ps on that of run 030. The
+# tolerance allows that and little more.
 SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc_check
 SDC_CHECK_TOLERANCE ?= 3.0
 SDC_CHECK_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),$(SDC_CHECK_DIR)/$(mode)_$(corner)_handoff.txt))
