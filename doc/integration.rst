@@ -104,8 +104,8 @@ clock gates left out) of the clock's arrival midway between its early and late a
 with the 5% derates, at one corner. The port registers stand in the same tree, and the
 SDC's helper and the sign-off both count from this mean, so the budgets move with the
 block's insertion at every corner. The port registers themselves (310 on ``core_clk``, 572
-on ``smp_clk`` and 913 on ``scan_clk`` in shift) lie within 9.7, 10.9 and 29.9 ps of it at
-every corner (the sign-off's port skew items, run 022 on the same layout).
+on ``smp_clk`` and 911 on ``scan_clk`` in shift) lie within 11.7, 31.3 and 46.2 ps of it at
+every corner (the sign-off's port skew items, run 031 on the layout of run 030).
 
 The hand-off SDC names one register of each clock as ``-reference_pin``, the one whose
 arrival is nearest the mean at SS and at FF together. The sign-off and the project's own

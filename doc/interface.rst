@@ -473,7 +473,7 @@ is the same before and after.
 
 Note that the mux's gate and OR cells rise and fall at slightly different speeds, so the
 root's low phase is narrower than the source's at any time, not only around a switch. At
-SS it is 504 ps against ``smp_a_clk``'s 508.5 ps, before and after every switch (run 019).
+SS it is 504 ps against ``smp_a_clk``'s 508.5 ps, before and after every switch (runs 019 and 032).
 Static timing covers this distortion, as the plan's clocking section explains, and a
 switch must not cut a phase below what the root carries before it.
 

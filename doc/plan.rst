@@ -415,7 +415,7 @@ sample) then has a scan mux (an inverter and an AO22 cell) that selects ``scan_c
 The cells of the mux do narrow the low phase a little. At SS the path from ``smp_a_clk``
 through its gate and the OR cell falls 4.5 ps slower than it rises, so the root's low
 phase is 504 ps against the source's 508.5 ps, before the first switch and after every
-switch alike (run 019, with the routed delays). This duty-cycle distortion is left to
+switch alike (runs 019 and 032, with the routed delays). This duty-cycle distortion is left to
 static timing. The timer propagates the rising and falling edges through the mux
 separately, so each clock pin sees the narrowed phase. The sample domain has no
 half-cycle path, because every register and clock gate there acts on the rising edge and

@@ -32,3 +32,6 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 024,2026-12-24,68670d2,3,make signoff with --release from a clean checkout beside the lock (unfinished at the stop: 19 checks passed incl. lock rebuilt slack electrical bench; project checks pass; equivalence 86 s),128987,20509,,,,,0,024-release-unfinished.rst
 028,2026-12-25,669dd48,3,release 1.0: make signoff with --release from a clean checkout beside the lock (SIGNOFF PASS 31 passed incl. lock rebuilt faults record; project checks pass; equivalence 100 s; whole sign-off 5 h 32 min),128987,20509,29.1,0,11.3,0 (5.0% of die over capacity),0,028-release.rst
 029,2026-12-25,ba47536,3 to 8,bench probes on the RTL (PERF_CG 1541 1160 968 840 773 652 at 3 to 8 lanes after 1024 samples and 32 iterations; readies after each reset; select overlap; sample reset at the end of a capture),,,,,,,,029-interface-figures.rst
+030,2026-12-25,87559a6,3,make finish on the repaired RTL with route-check route-timing clock-tree views and port-budgets (memory clocks through two buffers and a tap search; configuration port buffers sized in the ECO stage),,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,030-repaired-layout.rst
+031,2026-12-25,3e35026,3,make signoff from a clean checkout at -j 12 (SIGNOFF PASS 30 passed; project checks pass but for the switch-over script test's stale trace; make script-tests passed after be74c0b),127481,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,031-repaired-signoff.rst
+032,2026-12-25,3e35026,3,make switch-over on the repaired RTL and run 030's netlist: RTL; netlist; gating; routed delays at FF and SS; all pass,,,,,,,,032-switch-over.rst
