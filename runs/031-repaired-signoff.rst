@@ -67,7 +67,13 @@ The script tests' switch-over case measures a made-up trace whose update carried
 1.0's coefficient words for ``n16_d3_stop``, and the repaired arithmetic gives other words.
 ``make signoff`` therefore ended with status 2 although the whole run passed. Commit
 ``be74c0b`` puts the repaired words into the trace. ``make script-tests`` on the same build
-with that commit then passed every script's test: SCRIPT_TESTS
+with that commit then passed every script's test (floorplan 5, scan shift 3, reset simulation
+2, clock tree 2, SLVT 2, IR feed points 2, views 2, hand-off SDC 3 and switch-over 9 cases):
+
+::
+
+  make script-tests NETLIST=build/flow/final.v
+  9 passed, 0 failed
 
 Not done
 --------
