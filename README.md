@@ -75,14 +75,15 @@ until such a run passes in full.
   a clean checkout, with the switch-over's netlist runs beside it. Release 1.0's ran for 5 h 32
   min at `-j 4` (run 028), held there for memory. At 12 workers the few readings taken
   during the run showed 20 GB or more available, and nothing ran short.
-- Thin margins: setup +7.1 ps at SS (`m_cfg_ready`, a port path), hold +11.7 ps at FF, and the
-  clock pins' slew at TT 28.6 of 60 ps (run 031). The routed repair reads the configuration port
+- Thin margins: setup +7.1 ps at SS (`m_cfg_ready`, a port path) and hold +11.7 ps at FF
+  (run 031). The routed repair reads the configuration port
   paths far more kindly than the sign-off does (+51.7 against -3.7 ps for `s_cfg_valid` in run
   030), so the ECO stage sizes those port buffers by rule rather than by the repair's reading.
 - Estimates: slack on paths through the memories, power and IR drop rest on the SRAMs'
   typical-only views.
-- DRC ran on 131 of the die's 651 windows, as the sign-off command draws them. LVS traced the GDS's metal
-  and vias to the cells' pins, because the kit has no LVS deck, and extracted no device.
+- DRC ran on 131 of the die's 651 windows, as the sign-off command draws them. LVS traced the
+  GDS's metal and vias to the cells' pins, because the kit has no LVS deck, and extracted no
+  device.
 - Neither Liberty nor the SDC limits fanout, so no fanout is judged.
 - Four mutants over all modules and four in control logic survive, each without an effect at
   the ports (`runs/007-full-signoff.rst`). The one in the sum adder's deep normalization, which
@@ -91,9 +92,10 @@ until such a run passes in full.
   test keeps that property checked.
 - At about -28 dBFS a beam the third- and fifth-order build terms round to zero, so an update
   there fits the first-order terms alone and leaves the others at their start values
-  (OWN-7). Between about -22 and -18 dBFS the third-order build terms are 1 to 2 units, and the
-  fit's error, while it falls by 131 to 1,000 times, ends up to 240 times the float
-  least-squares minimum on 256-sample captures.
+  (OWN-7). Between about -22 and -18 dBFS the third-order build terms are 1 to 2 units, so the
+  fit there is coarse. The model's tests check that the error falls at -28 dBFS and at full
+  scale and that the loop converges at 0.03 and 0.05 rms, not how close each update comes to
+  the float least-squares minimum.
 - With the SS delays the sample root's low phase is narrower than `smp_a_clk`'s own before and
   after every switch, from the rise and fall difference of the gate and OR cells. The
   annotated runs judge each switch against the root's own phases, and one seed was run at each
