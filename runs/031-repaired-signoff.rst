@@ -79,7 +79,12 @@ Not done
 --------
 
 No whole ``make signoff`` has run on a commit that holds the mended trace, so this run does
-not pass as one ``make signoff``. CI's ``make ci`` was not run on the repaired design before
-landing; its checks ran one by one: the RTL checks, the model, the early run on the placed
-design, the early run on the routed netlist, the floorplan check's test, equivalence (65 s),
-the FIFO proof and its test all passed on run 030's layout or the working tree.
+not pass as one ``make signoff``.
+
+After the run, ``.ci/run`` on a clean clone of ``7f7875a`` (the records and documents on top
+of ``be74c0b``), as root with an empty ``HOME`` and nothing else running, passed:
+
+::
+
+  ci: 11 checks, the RTL checks beside the flow
+  ci: passed after 1304 s

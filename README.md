@@ -69,8 +69,6 @@ until such a run passes in full.
 
 ### Open and weak points
 
-- CI took about 33 minutes against an aim of 30 in run 023. The repaired design's bench and
-  mutant runs are longer, and CI's time on it was not measured before landing.
 - The whole sign-off of run 031 took 68 minutes at `-j 12` and `make signoff` 92 minutes from
   a clean checkout, with the switch-over's netlist runs beside it. Release 1.0's ran for 5 h 32
   min at `-j 4` (run 028), held there for memory. At 12 workers the few readings taken
@@ -204,8 +202,9 @@ make call, side by side where their inputs allow: the RTL checks and the model b
 flow, the early sign-off once the design is placed, and the routed design's checks together.
 Each prints its output when it ends, and the target fails if any of them fails.
 
-On release 1.0's design `make ci` passed in 33 minutes (1,975 s) on a clean clone of
-`d212a32` on this project's build machine, with the FIFO proof and the routed early run on seven workers, at a peak of
+`make ci` passed in 22 minutes (1,304 s) in `.ci/run` on a clean clone of `7f7875a`, the
+repaired design, on this project's build machine with nothing else running (run 031's record).
+On release 1.0's design it passed in 33 minutes (1,975 s) on a clean clone of `d212a32`, with the FIFO proof and the routed early run on seven workers, at a peak of
 43 GB of 47 (run 023, `runs/023-ci-formal.rst`). Before that it took 43 minutes there
 (2,582 s, run 021) and 41 on the landing of `0cc1e69` (2,450 s), and 80 minutes in run 020. The fillers are four fifths of the final
 layout's instances, and the sign-off's memory estimate, which grows with the database, had
