@@ -35,3 +35,4 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 030,2026-12-25,87559a6,3,make finish on the repaired RTL with route-check route-timing clock-tree views and port-budgets (memory clocks through two buffers and a tap search; configuration port buffers sized in the ECO stage),,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,030-repaired-layout.rst
 031,2026-12-25,3e35026,3,make signoff from a clean checkout at -j 12 (SIGNOFF PASS 30 passed; project checks pass but for the switch-over script test's stale trace; make script-tests passed after be74c0b),127481,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,031-repaired-signoff.rst
 032,2026-12-25,3e35026,3,make switch-over on the repaired RTL and run 030's netlist: RTL; netlist; gating; routed delays at FF and SS; all pass,,,,,,,,032-switch-over.rst
+033,2026-12-25,f5de683,3,make signoff from a clean checkout at -j 12 (SIGNOFF PASS 30 passed; every project check and script test passed; exit 0; runs/signoff.csv written equal to run 031's),127481,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,033-repaired-signoff-whole.rst

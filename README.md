@@ -18,9 +18,21 @@ channels between the bank columns carry their names at the top edge.
 
 ## Status
 
-**Release 1.0** is commit `669dd48` (tag `v1.0`), signed off on the layout of run 015 (final DEF
+**Main is signed off.** One `make signoff SIGNOFF_THREADS=12 VIEWS_JOBS=6
+SIGNOFF_RECORD=--record` from a clean checkout of `f5de683` passed in full and exited 0 (run
+033, `runs/033-repaired-signoff-whole.rst`): the flow rebuilt the final DEF `d6f68826`, `make
+views` rebuilt the committed views, the whole run gave `SIGNOFF PASS` (30 checks passed, among
+them lock, rebuilt, gatesim, mutants, DRC, LVS, IR, slack in every mode and corner and the three
+design faults), and the project's scan shift, reset simulation, clock-tree, SLVT, floorplan and
+script tests passed beside it. Its record wrote `runs/signoff.csv` byte for byte as run 031 had
+on `3e35026`, which differs from `f5de683` only in documents, records and the switch-over
+script test's trace. Later commits change records and documents only. No release run
+(`SIGNOFF_RELEASE=--release`) has been made of this state, so it carries no release number.
+
+**Release 1.0** is commit `669dd48`, signed off on the layout of run 015 (final DEF
 `d859cab7`) by `make signoff SIGNOFF_RELEASE=--release` from a clean checkout (run 028,
-`runs/028-release.rst`). `make finish` on that commit rebuilds that layout.
+`runs/028-release.rst`). `make finish` on that commit rebuilds that layout. It has no tag in
+this repository.
 
 Main holds four design repairs made after release 1.0, each with its row in
 `doc/design_review.rst` and tests that fail on release 1.0's RTL:
@@ -41,27 +53,20 @@ stage searches for, and the ECO stage sizes the configuration inputs' port buffe
 script or patch of release 1.0's layout is left unused: every stage of `flow/` runs on the new
 layout, and release 1.0's layout rebuilds from `669dd48`.
 
-One `make signoff SIGNOFF_THREADS=12 VIEWS_JOBS=6 SIGNOFF_RECORD=--record` from a clean
-checkout of `3e35026` rebuilt that DEF and the committed views, and its whole run
-gave `SIGNOFF PASS` (30 checks passed, among them lock, rebuilt, gatesim, mutants, DRC, LVS,
-IR, slack in every mode and corner and the three design faults; record wrote
-`runs/signoff.csv`; run 031, `runs/031-repaired-signoff.rst`). The project's scan shift, reset
-simulation, clock-tree, SLVT and floorplan checks passed in that run. Its script tests failed
-on the switch-over test trace, whose update still carried release 1.0's coefficient words.
-Commit `be74c0b` gives the trace the repaired arithmetic's words, and `make script-tests` then
-passed on the same build, but no whole `make signoff` has yet run on a commit that holds that
-trace. The switch-over simulation passes on the repaired RTL, on the routed netlist of run 030
-and with its routed delays at FF and at SS (run 032). Release 1.0 stays the signed-off release
-until such a run passes in full.
+A first whole `make signoff` of the repaired design (run 031, on `3e35026`) gave `SIGNOFF
+PASS` but exited 2, because the switch-over script test's trace still carried release 1.0's
+coefficient words; commit `be74c0b` mends the trace. The switch-over simulation passes on the
+repaired RTL, on the routed netlist of run 030 and with its routed delays at FF and at SS (run
+032).
 
 ### Closed
 
 - Every limit of the specification that the sign-off judges, with `SIGNOFF PASS` in the whole
-  runs 016, 018, 022 and 028 (release 1.0) and 031 (the repaired design), among them static
+  runs 016, 018, 022 and 028 (release 1.0) and 031 and 033 (the repaired design), among them static
   IR drop (1.87% and 2.12% against 3%), hold at FF (+11.7 ps) and the die-area goal
   (61,930 um² against 62,100).
 - The project's own targets: clock insertion, skew and the memories' clock lead, the SLVT
-  share, the scan shift, the reset simulation and the floorplan check (run 031).
+  share, the scan shift, the reset simulation and the floorplan check (runs 031 and 033).
 - The switch-over simulation of the repaired design on the RTL, on the routed netlist of run 030
   and with its routed delays at FF and at SS (run 032, `runs/032-switch-over.rst`).
 - The hand-off views, the stand-alone SDCs, the port-budget notes (run 030) and the design's
@@ -69,8 +74,9 @@ until such a run passes in full.
 
 ### Open and weak points
 
-- The whole sign-off of run 031 took 68 minutes at `-j 12` and `make signoff` 92 minutes from
-  a clean checkout, with the switch-over's netlist runs beside it. Release 1.0's ran for 5 h 32
+- The whole sign-off of run 033 took 60 minutes at `-j 12` and `make signoff` 78 minutes from
+  a clean checkout with nothing else running (run 031: 68 and 92 minutes, with the
+  switch-over's netlist runs beside it). Release 1.0's ran for 5 h 32
   min at `-j 4` (run 028), held there for memory. At 12 workers the few readings taken
   during the run showed 20 GB or more available, and nothing ran short.
 - Thin margins: setup +7.1 ps at SS (`m_cfg_ready`, a port path) and hold +11.7 ps at FF
@@ -131,34 +137,34 @@ specification's 62,100). Routed, the cells (fill, taps and decaps aside) take 20
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,373 (corrected plan: about 112,000) | run 031, `3e35026` |
-| Starting utilization | 63% | 63.0% at the floorplan; 66.9% routed (cells, taps and macros over the core, the sign-off's figure) | run 031, `3e35026` |
-| Die area | at most 62,100 um² | 61,930 um² | run 031, `3e35026` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 127,481, of them 3,673 hold cells | run 031, `3e35026` |
-| Setup slack at SS, `func_a` and `func_b` | met | +7.1 ps at `m_cfg_ready` (paths through the memories are estimates: typical-only views) | run 031, `3e35026` |
-| Setup slack at SS, `shift` | met | +244.2 ps | run 031, `3e35026` |
-| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.7 ps | run 031, `3e35026` |
-| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | run 031, `3e35026` |
-| Router violations | none | 0 (global route: 2.9% of the die over capacity) | run 031, `3e35026` |
-| Insertion at SS, `core_clk` | at most 380 ps | 339.6 ps | run 031, `3e35026` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 370.8 / 372.5 ps (1.7 ps apart) | run 031, `3e35026` |
-| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 41.8 / 45.9 ps | run 031, `3e35026` |
-| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 64.0 / 39.4 ps | run 031, `3e35026` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 28.6 ps; clocks check 21 of 21 | run 031, `3e35026` |
-| SLVT share | at most 35% | 2.3% | run 031, `3e35026` |
-| Static IR drop, VDD / VSS | at most 3% | 1.87% / 2.12% | run 031, `3e35026` |
-| Power on the bench workload | none | 173.0 mW (estimate: typical-only SRAM views) | run 031, `3e35026` |
-| Scan shift through 16 chains | no bit lost | 23,945 flops, 27,863 bits, pass | run 031, `3e35026` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | run 031, `3e35026` |
-| Equivalence, routed netlist to RTL | proved | proved (sign-off's equiv check; `make equivalence` on run 030's identical netlist in 65 s) | runs 030 and 031, `3e35026` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 031, `3e35026` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 031, `3e35026` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 031, `3e35026` |
-| Testbench runs | all pass | 18 of 18 bench items | run 031, `3e35026` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | run 031, `3e35026` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | run 031, `3e35026` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | run 031, `3e35026` |
-| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | run 031, `3e35026` |
+| Synthesized cells | planned 80,000 | 109,373 (corrected plan: about 112,000) | runs 031 and 033, `3e35026` and `f5de683` |
+| Starting utilization | 63% | 63.0% at the floorplan; 66.9% routed (cells, taps and macros over the core, the sign-off's figure) | runs 031 and 033, `3e35026` and `f5de683` |
+| Die area | at most 62,100 um² | 61,930 um² | runs 031 and 033, `3e35026` and `f5de683` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 127,481, of them 3,673 hold cells | runs 031 and 033, `3e35026` and `f5de683` |
+| Setup slack at SS, `func_a` and `func_b` | met | +7.1 ps at `m_cfg_ready` (paths through the memories are estimates: typical-only views) | runs 031 and 033, `3e35026` and `f5de683` |
+| Setup slack at SS, `shift` | met | +244.2 ps | runs 031 and 033, `3e35026` and `f5de683` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.7 ps | runs 031 and 033, `3e35026` and `f5de683` |
+| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | runs 031 and 033, `3e35026` and `f5de683` |
+| Router violations | none | 0 (global route: 2.9% of the die over capacity) | runs 031 and 033, `3e35026` and `f5de683` |
+| Insertion at SS, `core_clk` | at most 380 ps | 339.6 ps | runs 031 and 033, `3e35026` and `f5de683` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 370.8 / 372.5 ps (1.7 ps apart) | runs 031 and 033, `3e35026` and `f5de683` |
+| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 41.8 / 45.9 ps | runs 031 and 033, `3e35026` and `f5de683` |
+| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 64.0 / 39.4 ps | runs 031 and 033, `3e35026` and `f5de683` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 28.6 ps; clocks check 21 of 21 | runs 031 and 033, `3e35026` and `f5de683` |
+| SLVT share | at most 35% | 2.3% | runs 031 and 033, `3e35026` and `f5de683` |
+| Static IR drop, VDD / VSS | at most 3% | 1.87% / 2.12% | runs 031 and 033, `3e35026` and `f5de683` |
+| Power on the bench workload | none | 173.0 mW (estimate: typical-only SRAM views) | runs 031 and 033, `3e35026` and `f5de683` |
+| Scan shift through 16 chains | no bit lost | 23,945 flops, 27,863 bits, pass | runs 031 and 033, `3e35026` and `f5de683` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 031 and 033, `3e35026` and `f5de683` |
+| Equivalence, routed netlist to RTL | proved | proved (sign-off's equiv check; `make equivalence` on run 030's identical netlist in 65 s) | runs 030, 031 and 033, `3e35026` and `f5de683` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 031 and 033, `3e35026` and `f5de683` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 031 and 033, `3e35026` and `f5de683` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 031 and 033, `3e35026` and `f5de683` |
+| Testbench runs | all pass | 18 of 18 bench items | runs 031 and 033, `3e35026` and `f5de683` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 031 and 033, `3e35026` and `f5de683` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 031 and 033, `3e35026` and `f5de683` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 031 and 033, `3e35026` and `f5de683` |
+| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | runs 031 and 033, `3e35026` and `f5de683` |
 
 ## Documents
 
@@ -171,7 +177,8 @@ specification's 62,100). Routed, the cells (fill, taps and decaps aside) take 20
   generated by `make views` from the routed layout.
 - `doc/design_review.rst`: the review table.
 - `runs/`: the table of runs (`runs.csv`), a record of each run that decided something,
-  and `signoff.csv`, the figures of the last recorded whole sign-off run (run 031).
+  and `signoff.csv`, the figures of the last recorded whole sign-off run (run 033, equal to
+  run 031's).
 
 ## Building and testing
 
@@ -218,8 +225,8 @@ sign-off. Beside it run the project's own checks: the scan shift simulation thro
 16 chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
 clock-tree targets (`make clock-tree`), the SLVT share (`make vt-share`), the floorplan
 check on the final layout, and each of these scripts' test on a bad input
-(`make script-tests`). The whole sign-off takes 68 minutes at `SIGNOFF_THREADS=12`, and
-`make signoff` 92 minutes from a clean checkout with `VIEWS_JOBS=6` (run 031). At the default
+(`make script-tests`). The whole sign-off takes 60 minutes at `SIGNOFF_THREADS=12`, and
+`make signoff` 78 minutes from a clean checkout with `VIEWS_JOBS=6` (run 033). At the default
 four workers it took 5 h 32 min (run 028), where about half of the workers' time was the
 gatesim check's 96 gate-level bench runs, each on one core. `SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`, which the sign-off's record check compares later runs against, and
