@@ -431,10 +431,10 @@ Requests that meet
        or not (run 029).
    * - A sample reset during the build, CG or send
      - No effect on the update
-   * - ``START`` pending or taken while a sample reset is in effect
-     - ``OK``. The update ends with ``UPDATE_ABORTED``, or, if the reset has ended in both
-       domains when the start leaves the core domain, its capture begins after the sample
-       domain leaves reset. A later ``START`` is unaffected.
+   * - ``START`` whose header is taken while a sample reset is in effect, or up to one
+       sample cycle after both domains have left it
+     - ``OK``, then ``UPDATE_ABORTED``. In the last three core cycles of the reset and in
+       that sample cycle, the capture may begin instead. A later ``START`` is unaffected.
    * - A core reset during a switch or the pause
      - The sequence halts while the reset is in effect and then goes on. A running
        sequence ends with ``SWITCH_DONE``, before or after ``READY``, and the pause lasts
@@ -502,7 +502,8 @@ fourth. Outputs change only on clock edges.
        switch or the pause, the sample handshakes stay stopped until ``RESUME``, and
        ``STATUS`` bits 1 to 3 show the sequence's state and the clock in use.
    * - ``smp_rst_n`` alone
-     - A capture in progress is abandoned (``UPDATE_ABORTED``); otherwise no effect.
+     - A capture in progress, or a ``START`` that meets the reset (see Requests that
+       meet), is abandoned (``UPDATE_ABORTED``). Otherwise no effect.
      - Pass-through stages emptied (held beats are lost), input readies and
        ``m_ref_tvalid`` low from the first sample edge. The clock select does not move.
    * - Both
