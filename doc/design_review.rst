@@ -147,8 +147,10 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - A capture shorter than 64 samples gives a Gram matrix of low rank, and ``alpha``
        explodes once CG has converged
      - Serious
-     - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-24`` of its start
-     - Model ``test_short_capture``; bench ``capture_limits`` (case ``n16_d3_stop``)
+     - Stop rule: ``p'q`` not positive, or ``rr`` below ``2^-24`` of its start. CG
+       starts from the exact correlation, which lies in the range of ``G`` (OWN-11)
+     - Model ``test_short_capture``; bench ``capture_limits`` (cases ``n16_d3_stop`` and
+       ``n16_short_fit``)
    * - R2-4
      - A low ``m_ref_tvalid`` does not show that the pass-through is empty
      - Serious
@@ -259,3 +261,14 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument
      - Each event is queued in the cycle in which ``STATUS`` shows its change
      - Bench ``orders`` (``UPDATE_DONE``, ``UPDATE_ABORTED``, ``SWITCH_DONE`` and ``READY``
        against back-to-back packets)
+   * - OWN-11
+     - The correlation added each product rounded by 2^5, so ``c`` had a part outside the
+       range of ``G``. On a capture of 16 to 32 samples ``rr`` could not fall by 2^24, and
+       CG stepped along the null space of ``G``, often to saturated coefficients
+     - Serious
+     - The ``q`` file sums the residues of the correlation's rounding during the build,
+       and CG starts from ``i2f(2^5*c + rho, -25)``, the exact correlation of the rounded
+       terms
+     - Model ``test_short_capture_fits`` (16 to 32 samples, 0.03 to 0.5 rms),
+       ``test_known_terms_short_captures`` and ``test_correlation_in_gram_range``; bench
+       ``capture_limits`` (case ``n16_short_fit``) and every case against the model

@@ -44,7 +44,7 @@ Units and data flow
        matrix-vector product
    * - Scalar unit
      - core
-     - Accumulates the correlation into the ``r`` file during the build, and runs
+     - Accumulates the correlation into the ``r`` and ``q`` files during the build, and runs
        the CG reductions, reciprocals and vector sweeps
    * - Sequencer
      - core
@@ -62,7 +62,7 @@ An update runs in four phases:
 #. Build. For each captured sample ``n`` the lanes add ``conj(phi_i(n))*phi_j(n)``
    into every upper-triangle entry of the Gram matrix ``G``, and the scalar unit adds
    ``conj(phi_i(n))*e(n)`` into the correlation vector ``c``.
-#. CG. Starting from ``x0`` (the live coefficients) with ``r0 = c``, CG runs at most
+#. CG. Starting from ``x0`` (the live coefficients) with ``r0 = c`` exactly, CG runs at most
    ``ITERATIONS`` iterations. The result is ``x0`` plus the least-squares correction.
 #. Send. The 64 solution entries go east on ``m_coef_*`` and become the live
    coefficients.
@@ -167,9 +167,15 @@ at -1.0, for example).
 The correlation entry ``c_i`` adds ``rne(P, 5)`` per component of
 ``P = conj(phi'_i)*e(n)``: ``c_new = sat(c + rne(P, 5), 32)``. Round half up would add
 ``2^-6`` of a unit to every product on average, the same bias for every term, which
-moves the solution. Because ``phi'`` is about ``phi / 2^5``, ``G`` and ``c`` are scaled
-by ``2^20`` against the true sums, and the first sample of a build adds to zero rather
-than to the stored value.
+moves the solution. The residue ``rho_i`` adds what the rounding removes,
+``rho_new = rho + P - 2^5*rne(P, 5)``, exactly. Each step lies in -16 to 16, so
+``|rho| <= 2^14``. Unless ``c_i`` saturated, ``2^5*c_i + rho_i`` is the exact sum of
+``conj(phi'_i)*e(n)``, which lies in the range of ``G`` because both come from the same
+rounded terms. A correlation rounded product by product does not. Its part outside the
+range is a floor that CG's residual cannot pass, and on a short capture CG would then
+step along the null space of ``G``. Because ``phi'`` is about ``phi / 2^5``, ``G`` and
+``c`` are scaled by ``2^20`` against the true sums, and the first sample of a build adds
+to zero rather than to the stored value.
 
 Only ``i < j`` is stored, plus the diagonal in pairs: the diagonal entry ``D(k)``
 holds ``sum |phi'_2k|^2`` in its real field and ``sum |phi'_2k+1|^2`` in its imaginary
@@ -236,7 +242,7 @@ value for ``i = j``. Row ``i`` of the product is
 
 The algorithm, with every vector operation done per component:
 
-#. Initial sweep, ``j`` = 0 to 63: ``r_j = i2f(c_j, -20)``, ``p_j = r_j``.
+#. Initial sweep, ``j`` = 0 to 63: ``r_j = i2f(2^5*c_j + rho_j, -25)``, ``p_j = r_j``.
    ``rr = sum |r_j|^2``, ``rr0 = rr``, ``Ur`` the largest ``uexp`` of the ``r``
    components, ``Up = Ur``, ``Ep = Ur + 1``.
 #. For iteration ``k`` = 0 to ``ITERATIONS - 1``:
@@ -254,12 +260,14 @@ The algorithm, with every vector operation done per component:
    f. CG stops after this iteration when ``k = ITERATIONS - 1``, ``rr_new`` is zero,
       or ``uexp(rr_new) < uexp(rr0) - 24``.
 
-Stopping early holds ``x`` at its converged value. Without the rule, a capture shorter
-than 64 samples gives a Gram matrix of low rank, ``p'q`` falls to rounding residue,
-and ``alpha`` explodes. The iteration count reported in ``STATUS`` is the number of
-``x`` updates applied. An all-zero correlation stops at step b with none applied.
-With the 18-bit direction and truncating arithmetic, ``rr`` falls by only ``2^25`` to
-``2^33`` at convergence, so the threshold is ``2^-24`` of the start.
+Stopping early holds ``x`` at its converged value. A capture shorter than 64 samples
+gives a Gram matrix of low rank. Because ``r0`` lies in its range but for the F32
+rounding of the initial sweep, ``rr`` falls to that residue as CG converges, and later
+iterations would only spend time. The iteration count reported in ``STATUS`` is the
+number of ``x`` updates applied. An all-zero correlation stops at step b with none
+applied. With the 18-bit direction and truncating arithmetic, ``rr`` has fallen by only
+``2^25`` to ``2^34`` where CG converges on the model's short captures
+(``test_short_capture_fits``), so the threshold is ``2^-24`` of the start.
 
 Memories
 --------
@@ -284,8 +292,8 @@ Memories
      - Observation capture, sample ``4a + s`` at bits ``32s+31 : 32s`` of word ``a``
    * - 4
      - ``fakeregfile_64x64``
-     - ``x`` (Q8.24 pairs), ``r``, ``p``, ``q`` (F32 pairs, or 32-bit integers for
-       ``c`` during the build); real part in bits 31:0
+     - ``x`` (Q8.24 pairs), ``r``, ``p``, ``q`` (F32 pairs). During the build ``r``
+       holds ``c`` and ``q`` holds ``rho`` as 32-bit integers. Real part in bits 31:0
 
 Every macro is on ``core_clk`` and sits behind a wrapper. The kit's Verilog models do
 not match the macros (the 256x128 model ORs a write into the old word, and the 64x64

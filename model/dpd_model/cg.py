@@ -11,8 +11,7 @@ from .fixed import sat
 P18_WIDTH = 18
 
 # Stop once rr has fallen by 2^24. The 18-bit direction and truncating F32 sweeps
-# reach a residue floor near 2^-26 of rr0, and iterations past it amplify rounding
-# residue, so a deeper threshold is never met on a short capture.
+# reach a residue floor 2^-25 to 2^-34 of rr0, so a deeper threshold can be missed.
 STOP_EXPONENT_DROP = 24
 
 
@@ -49,13 +48,22 @@ def largest_exponent(vector):
     return max(max(f32.uexp(re), f32.uexp(im)) for re, im in vector)
 
 
+# r0 = i2f(2^5 c + rho, CORRELATION_SCALE) at the scale of G
+CORRELATION_SCALE = -25
+
+
+def initial_residual(correlation):
+    """r0 as F32 words from the correlation sums."""
+    return [(f32.i2f(int(re), CORRELATION_SCALE), f32.i2f(int(im), CORRELATION_SCALE)) for re, im in correlation]
+
+
 def solve(gram, correlation, x0, iterations, stop_rule=True):
-    """Run CG from x0 with r0 = c. x0 is a list of 64 Q8.24 (re, im) pairs."""
+    """Run CG from x0 with r0 from the correlation sums. x0 is a list of 64 Q8.24 (re, im) pairs."""
     lane_re, lane_im = gram.lane_matrix()
     x = [tuple(entry) for entry in x0]
 
     # initial sweep
-    r = [(f32.i2f(int(re), -20), f32.i2f(int(im), -20)) for re, im in correlation]
+    r = initial_residual(correlation)
     p = list(r)
     rr = f32.sum4([f32.energy(re, im) for re, im in r])
     rr0 = rr

@@ -102,16 +102,31 @@ class Gram:
         return gram
 
 
-def correlate(phi, error):
-    """c_i = sum conj(phi'_i) e, each product rounded half to even, 32-bit saturated."""
+def correlation_words(phi, error):
+    """The r file's c and the q file's residue sum rho after the build.
+
+    c_i adds conj(phi'_i) e rounded half to even by CORRELATION_SHIFT bits, with 32-bit
+    saturation, and rho_i adds what that rounding removed, P - 2^5 rne(P, 5), exactly."""
     rounded = build_terms(phi)
-    correlation_re = np.zeros(TERMS, dtype=np.int64)
-    correlation_im = np.zeros(TERMS, dtype=np.int64)
+    stored = np.zeros((TERMS, 2), dtype=np.int64)
+    residue = np.zeros((TERMS, 2), dtype=np.int64)
     for sample in range(phi.shape[0]):
-        product_re, product_im = conj_products(rounded[sample], error[sample][None, :])
-        correlation_re = sat(correlation_re + rne(product_re[:, 0], CORRELATION_SHIFT), 32)
-        correlation_im = sat(correlation_im + rne(product_im[:, 0], CORRELATION_SHIFT), 32)
-    return np.stack([correlation_re, correlation_im], axis=1)
+        products = conj_products(rounded[sample], error[sample][None, :])
+        for part, product in enumerate(products):
+            kept = rne(product[:, 0], CORRELATION_SHIFT)
+            stored[:, part] = sat(stored[:, part] + kept, 32)
+            residue[:, part] += product[:, 0] - (kept << CORRELATION_SHIFT)
+    return stored, residue
+
+
+def correlation_sums(stored, residue):
+    """2^5 c + rho, which CG converts. Unless c saturated it is sum conj(phi'_i) e exactly."""
+    return (np.asarray(stored, dtype=np.int64) << CORRELATION_SHIFT) + np.asarray(residue, dtype=np.int64)
+
+
+def correlate(phi, error):
+    """Exact correlation sum_n conj(phi'_i(n)) e(n) as the build leaves it, a (TERMS, 2) array."""
+    return correlation_sums(*correlation_words(phi, error))
 
 
 def build(phi):

@@ -39,6 +39,7 @@ class Update:
     gram: gram.Gram
     correlation: np.ndarray
     solution: cg.Solution
+    correlation_words: tuple = ()
 
     @property
     def x(self):
@@ -82,10 +83,11 @@ def run(captured, settings, x0, stop_rule=True, error_sign=1):
     phi = basis.terms(captured.reference)
     error = basis.error(captured.reference, captured.observation, settings.gain) * error_sign
     store = gram.build(phi)
-    correlation = gram.correlate(phi, error)
+    stored, residue = gram.correlation_words(phi, error)
+    correlation = gram.correlation_sums(stored, residue)
     solution = cg.solve(store, correlation, x0, settings.iterations, stop_rule=stop_rule)
     return Update(capture=captured, phi=phi, error=error, gram=store, correlation=correlation,
-                  solution=solution)
+                  solution=solution, correlation_words=(stored, residue))
 
 
 def coefficient_stream(x):

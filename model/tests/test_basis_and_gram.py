@@ -123,19 +123,24 @@ def test_gram_and_correlation():
     assert mismatches == 0
 
     error = basis.error(history, np.zeros((count, 2), dtype=np.int64) + 1234, (4096, 0))
-    correlation = gram.correlate(phi, error)
+    stored, residue = gram.correlation_words(phi, error)
+    sums = gram.correlate(phi, error)
     rounded = rounded_rows(rows)
     ties = 0
     for i in range(basis.TERMS):
         re = im = 0
+        exact = [0, 0]
         for n in range(count):
             a, e = rounded[n][i], (int(error[n][0]), int(error[n][1]))
             products = (a[0] * e[0] + a[1] * e[1], a[0] * e[1] - a[1] * e[0])
             ties += sum(product % 32 == 16 for product in products)
             re = clamp(re + half_even(products[0], 5), 32)
             im = clamp(im + half_even(products[1], 5), 32)
-        assert tuple(correlation[i]) == (re, im)
-    print(f"correlation of 64 terms matches, {ties} products on a tie")
+            exact = [exact[0] + products[0], exact[1] + products[1]]
+        assert tuple(stored[i]) == (re, im)
+        assert tuple(residue[i]) == (exact[0] - 32 * re, exact[1] - 32 * im)
+        assert tuple(sums[i]) == tuple(exact)
+    print(f"correlation words and exact sums of 64 terms match, {ties} products on a tie")
     assert ties > 0
 
 
