@@ -58,7 +58,7 @@ module dpd_cg
   localparam logic signed [11:0] UEXP_ZERO = -12'sd1000;
 
   // stages after the read issue (S0) at which each sweep uses a unit
-  localparam int INIT_LAST = 10;
+  localparam int INIT_LAST = 11;
   localparam int RESID_LAST = 13;
   localparam int DIR_LAST = 7;
   localparam int COL_LAST = 2;
@@ -135,6 +135,8 @@ module dpd_cg
 
   // registered file outputs and operand delays
   logic [63:0]        r_data;
+  logic [15:0]        residue_data [0:1];
+  logic [37:0]        correlation_sum [0:1];
   logic [63:0]        p_data;
   logic [63:0]        x_data;
   logic [63:0]        r_delay [1:2];
@@ -378,8 +380,8 @@ module dpd_cg
   // file reads at stage 0 (the issue registers drive the macros directly)
   assign r_rd_en = init_active || resid_active || dir_active;
   assign r_rd_addr = init_active ? init_count : (resid_active ? resid_count : dir_count);
-  assign q_rd_en = resid_active;
-  assign q_rd_addr = resid_count;
+  assign q_rd_en = init_active || resid_active;
+  assign q_rd_addr = init_active ? init_count : resid_count;
   assign x_rd_en = resid_active;
   assign x_rd_addr = resid_count;
   assign p_rd_en = col_active || resid_active || dir_active;
@@ -388,6 +390,8 @@ module dpd_cg
   // register the file outputs
   always_ff @(posedge clk) begin
     r_data <= r_rd_data;
+    residue_data[0] <= q_rd_data[15:0];
+    residue_data[1] <= q_rd_data[47:32];
     p_data <= p_rd_data;
     x_data <= x_rd_data;
     r_delay[1] <= r_data;
@@ -398,10 +402,16 @@ module dpd_cg
     row_pf_delay[2] <= row_pf_delay[1];
   end
 
-  // conversions to F32: c at initial stage 2, row sums as they arrive
-  assign i2f_value[0] = init_v[2] ? ACC_W'(signed'(r_data[31:0])) : row_acc_re;
-  assign i2f_value[1] = init_v[2] ? ACC_W'(signed'(r_data[63:32])) : row_acc_im;
-  assign i2f_scale = init_v[2] ? -12'sd20 : row_scale;
+  // join c and the residues of its rounding into the exact correlation at initial stage 2
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++)
+      correlation_sum[part] <= (38'(signed'(r_data[32*part +: 32])) <<< 5) + 38'(signed'(residue_data[part]));
+  end
+
+  // conversions to F32: the correlation at initial stage 3, row sums as they arrive
+  assign i2f_value[0] = init_v[3] ? ACC_W'(signed'(correlation_sum[0])) : row_acc_re;
+  assign i2f_value[1] = init_v[3] ? ACC_W'(signed'(correlation_sum[1])) : row_acc_im;
+  assign i2f_scale = init_v[3] ? -12'sd25 : row_scale;
 
   for (genvar part = 0; part < 2; part++) begin : g_i2f
     dpd_f32_from_int #(
@@ -581,14 +591,14 @@ module dpd_cg
       p_entry_valid <= 1'b0;
     end
     else begin
-      r_entry_valid <= init_v[4] || resid_v[7];
+      r_entry_valid <= init_v[5] || resid_v[7];
       p_entry_valid <= dir_v[7];
     end
   end
 
   always_ff @(posedge clk) begin
-    r_entry_first <= init_v[4] ? (init_j[4] == 6'd0) : (resid_j[7] == 6'd0);
-    r_entry_exp <= init_v[4] ? init_exp_max : resid_exp_max;
+    r_entry_first <= init_v[5] ? (init_j[5] == 6'd0) : (resid_j[7] == 6'd0);
+    r_entry_exp <= init_v[5] ? init_exp_max : resid_exp_max;
     p_entry_first <= (dir_j[7] == 6'd0);
     p_entry_exp <= dir_exp_max;
   end
@@ -610,7 +620,7 @@ module dpd_cg
     if (rst)
       init_finish <= 1'b0;
     else
-      init_finish <= init_v[5] && init_j[5] == 6'd63;
+      init_finish <= init_v[6] && init_j[6] == 6'd63;
   end
 
   always_ff @(posedge clk) begin
@@ -627,12 +637,12 @@ module dpd_cg
 
   // file writes
   always_comb begin
-    r_wr_en = init_v[4] || resid_v[7];
-    r_wr_addr = init_v[4] ? init_j[4] : resid_j[7];
-    r_wr_data = init_v[4] ? {i2f_out[1], i2f_out[0]} : {addc_out[1], addc_out[0]};
-    p_wr_en = init_v[4] || dir_v[7];
-    p_wr_addr = init_v[4] ? init_j[4] : dir_j[7];
-    p_wr_data = init_v[4] ? {i2f_out[1], i2f_out[0]} : {addc_out[1], addc_out[0]};
+    r_wr_en = init_v[5] || resid_v[7];
+    r_wr_addr = init_v[5] ? init_j[5] : resid_j[7];
+    r_wr_data = init_v[5] ? {i2f_out[1], i2f_out[0]} : {addc_out[1], addc_out[0]};
+    p_wr_en = init_v[5] || dir_v[7];
+    p_wr_addr = init_v[5] ? init_j[5] : dir_j[7];
+    p_wr_data = init_v[5] ? {i2f_out[1], i2f_out[0]} : {addc_out[1], addc_out[0]};
     q_wr_en = row_v[2];
     q_wr_addr = row_j[2];
     q_wr_data = {i2f_out[1], i2f_out[0]};

@@ -15,7 +15,13 @@ module dpd_correlation (
   input  logic [63:0] r_rd_data,
   output logic        r_wr_en,
   output logic [5:0]  r_wr_addr,
-  output logic [63:0] r_wr_data
+  output logic [63:0] r_wr_data,
+  output logic        q_rd_en,
+  output logic [5:0]  q_rd_addr,
+  input  logic [63:0] q_rd_data,
+  output logic        q_wr_en,
+  output logic [5:0]  q_wr_addr,
+  output logic [63:0] q_wr_data
 );
 
   logic               take_valid;
@@ -63,12 +69,14 @@ module dpd_correlation (
   logic [6:0]         split_high [0:1];
   logic [6:0]         split_top [0:1];
   logic [6:0]         split_tail [0:1];
+  logic signed [5:0]  split_residue [0:1];
 
   logic               round_valid;
   logic [5:0]         round_index;
   logic               round_last;
   logic [24:0]        rounded [0:1];
   logic [63:0]        stored;
+  logic [15:0]        residue_sum [0:1];
 
   logic               carry_valid;
   logic [5:0]         carry_index;
@@ -76,11 +84,13 @@ module dpd_correlation (
   logic [16:0]        carry_low [0:1];
   logic [15:0]        carry_stored [0:1];
   logic [8:0]         carry_round [0:1];
+  logic [15:0]        carry_residue [0:1];
 
   logic               total_valid;
   logic [5:0]         total_index;
   logic               total_last;
   logic [32:0]        total [0:1];
+  logic [15:0]        total_residue [0:1];
 
   logic               write_last;
 
@@ -164,8 +174,12 @@ module dpd_correlation (
   // read the stored entry, which returns as the rounding finishes
   assign r_rd_en = merge_valid;
   assign r_rd_addr = merge_index;
+  assign q_rd_en = merge_valid;
+  assign q_rd_addr = merge_index;
 
   // Round conj(phi) * e by 2^5, a tie to even, so that the rounding adds no bias to the correlation.
+  // The q file sums what the rounding removes, so that CG starts from the exact correlation, which
+  // lies in the Gram matrix's range.
   // The wide adds are split over two stages each.
   assign full_high[0] = merge_re_high;
   assign full_high[1] = merge_im_high;
@@ -188,6 +202,8 @@ module dpd_correlation (
       split_high[part] <= full_high[part][17:11];
       split_top[part] <= full_low[part][29:23];
       split_tail[part] <= {full_low[part][11:6], full_low[part][5] && (full_low[part][4:0] != 5'd0)};
+      split_residue[part] <= (full_low[part][4:0] != 5'd0) ? signed'({1'b0, full_low[part][4:0]}) - 6'sd16
+                             : (full_low[part][5] ? 6'sd16 : -6'sd16);
     end
   end
 
@@ -206,6 +222,8 @@ module dpd_correlation (
       rounded[part] <= {split_high[part] + split_top[part] + 7'(split_low[part][11]),
                         split_low[part][10:0], split_tail[part]};
     stored <= split_first ? 64'd0 : r_rd_data;
+    for (int part = 0; part < 2; part++)
+      residue_sum[part] <= (split_first ? 16'd0 : q_rd_data[32*part +: 16]) + 16'(split_residue[part]);
   end
 
   // add the low halves, then the high halves and the carry, then saturate to 32 bits
@@ -223,6 +241,7 @@ module dpd_correlation (
       carry_low[part] <= {1'b0, stored[32*part +: 16]} + {1'b0, rounded[part][15:0]};
       carry_stored[part] <= stored[32*part+16 +: 16];
       carry_round[part] <= rounded[part][24:16];
+      carry_residue[part] <= residue_sum[part];
     end
   end
 
@@ -236,9 +255,11 @@ module dpd_correlation (
   always_ff @(posedge clk) begin
     total_index <= carry_index;
     total_last <= carry_last;
-    for (int part = 0; part < 2; part++)
+    for (int part = 0; part < 2; part++) begin
       total[part] <= {17'(signed'(carry_stored[part])) + 17'(signed'(carry_round[part]))
                       + 17'(carry_low[part][16]), carry_low[part][15:0]};
+      total_residue[part] <= carry_residue[part];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -250,6 +271,19 @@ module dpd_correlation (
       r_wr_en <= total_valid;
       write_last <= total_valid && total_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      q_wr_en <= 1'b0;
+    else
+      q_wr_en <= total_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    q_wr_addr <= total_index;
+    for (int part = 0; part < 2; part++)
+      q_wr_data[32*part +: 32] <= 32'(signed'(total_residue[part]));
   end
 
   always_ff @(posedge clk) begin

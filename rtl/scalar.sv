@@ -83,6 +83,11 @@ module dpd_scalar
   logic               corr_wr_en;
   logic [5:0]         corr_wr_addr;
   logic [63:0]        corr_wr_data;
+  logic               corr_q_rd_en;
+  logic [5:0]         corr_q_rd_addr;
+  logic               corr_q_wr_en;
+  logic [5:0]         corr_q_wr_addr;
+  logic [63:0]        corr_q_wr_data;
 
   // file ports
   logic               r_rd_en;
@@ -109,8 +114,13 @@ module dpd_scalar
   logic [5:0]         x_file_wr_addr;
   logic [63:0]        x_file_wr_data;
 
-  // CG side of the r and x files
+  // CG side of the r, q and x files
   logic               cg_busy;
+  logic               cg_q_rd_en;
+  logic [5:0]         cg_q_rd_addr;
+  logic               cg_q_wr_en;
+  logic [5:0]         cg_q_wr_addr;
+  logic [63:0]        cg_q_wr_data;
   logic               cg_r_rd_en;
   logic [5:0]         cg_r_rd_addr;
   logic               cg_r_wr_en;
@@ -138,7 +148,13 @@ module dpd_scalar
     .r_rd_data   (r_rd_data),
     .r_wr_en     (corr_wr_en),
     .r_wr_addr   (corr_wr_addr),
-    .r_wr_data   (corr_wr_data)
+    .r_wr_data   (corr_wr_data),
+    .q_rd_en     (corr_q_rd_en),
+    .q_rd_addr   (corr_q_rd_addr),
+    .q_rd_data   (q_rd_data),
+    .q_wr_en     (corr_q_wr_en),
+    .q_wr_addr   (corr_q_wr_addr),
+    .q_wr_data   (corr_q_wr_data)
   );
 
   dpd_cg u_cg (
@@ -173,12 +189,12 @@ module dpd_scalar
     .p_wr_en       (p_wr_en),
     .p_wr_addr     (p_wr_addr),
     .p_wr_data     (p_wr_data),
-    .q_rd_en       (q_rd_en),
-    .q_rd_addr     (q_rd_addr),
+    .q_rd_en       (cg_q_rd_en),
+    .q_rd_addr     (cg_q_rd_addr),
     .q_rd_data     (q_rd_data),
-    .q_wr_en       (q_wr_en),
-    .q_wr_addr     (q_wr_addr),
-    .q_wr_data     (q_wr_data),
+    .q_wr_en       (cg_q_wr_en),
+    .q_wr_addr     (cg_q_wr_addr),
+    .q_wr_data     (cg_q_wr_data),
     .x_rd_en       (cg_x_rd_en),
     .x_rd_addr     (cg_x_rd_addr),
     .x_rd_data     (x_rd_data),
@@ -187,12 +203,17 @@ module dpd_scalar
     .x_wr_data     (cg_x_wr_data)
   );
 
-  // the build owns r while CG is idle, and the sequencer owns x
+  // the build owns r and q while CG is idle, and the sequencer owns x
   assign r_rd_en = cg_busy ? cg_r_rd_en : corr_rd_en;
   assign r_rd_addr = cg_busy ? cg_r_rd_addr : corr_rd_addr;
   assign r_wr_en = cg_busy ? cg_r_wr_en : corr_wr_en;
   assign r_wr_addr = cg_busy ? cg_r_wr_addr : corr_wr_addr;
   assign r_wr_data = cg_busy ? cg_r_wr_data : corr_wr_data;
+  assign q_rd_en = cg_busy ? cg_q_rd_en : corr_q_rd_en;
+  assign q_rd_addr = cg_busy ? cg_q_rd_addr : corr_q_rd_addr;
+  assign q_wr_en = cg_busy ? cg_q_wr_en : corr_q_wr_en;
+  assign q_wr_addr = cg_busy ? cg_q_wr_addr : corr_q_wr_addr;
+  assign q_wr_data = cg_busy ? cg_q_wr_data : corr_q_wr_data;
   assign x_file_rd_en = cg_busy ? cg_x_rd_en : x_rd_en;
   assign x_file_rd_addr = cg_busy ? cg_x_rd_addr : x_rd_addr;
   assign x_file_wr_en = cg_busy ? cg_x_wr_en : x_wr_en;
