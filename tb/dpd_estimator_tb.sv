@@ -972,6 +972,7 @@ module dpd_estimator_tb;
   string case_cancellation  = "n128_cancellation";
   string case_low_level     = "n256_low_level";
   string case_sum_cancel    = "n48_sum_cancellation";
+  string case_short_fit     = "n16_short_fit";
 
   logic [63:0] vector_a[64];
   bit          switch_requested;
@@ -1734,6 +1735,7 @@ module dpd_estimator_tb;
     read_lanes();
     run_case(case_largest_delay, 0, 1'b1);
     run_case(case_short, 0, 1'b1);
+    run_case(case_short_fit, 0, 1'b1);
     run_case(case_long, 0, 1'b1);
     settle_traffic();
     check_latency("at the end", worst);

@@ -28,16 +28,16 @@ CASES = [
     dict(name="n128_cancellation", capture_len=128, delay=0, iterations=3, seed=27, cancellation=True),
     dict(name="n256_low_level", capture_len=256, delay=0, iterations=32, seed=28, known_terms=1500),
     dict(name="n48_sum_cancellation", capture_len=48, delay=0, iterations=3, seed=44, sum_cancellation=True),
+    dict(name="n16_short_fit", capture_len=16, delay=0, iterations=32, seed=45, known_terms=8000),
 ]
 
-# Cancellation case: row 0's correlation is a power of two, and the others are searched so that
+# Cancellation case: row 0's correlation sum is a power of two, and the others are searched so that
 # the first residual sweep subtracts alpha*q_0 = (1 - 2^-24) r_0 from r_0. The aligned difference
 # then has its leading one at bit 2, and the second iteration's direction carries the result.
 CANCEL_TERMS = (0, 1, 2, 3, 12, 13, 14, 15)
 CANCEL_ROW = 0
-CANCEL_GAIN = (1 << 14, 0)
+CANCEL_TOP = 1 << 16
 CANCEL_SEARCH = 40
-
 
 # Sum cancellation case: beams 0 and 1 carry runs of large real samples, so that neighbouring taps
 # correlate. Rows 0 and 1 are the only terms of their p'q slots, and the others are searched so that
@@ -45,9 +45,17 @@ CANCEL_SEARCH = 40
 # has its leading one at bit 2, and the sum, alpha and the solution depend on that normalization.
 SUM_SLOTS = (0, 1)
 SUM_FREE = (2, 3, 14, 15)
-SUM_TOP = 1 << 15
-SUM_GRID = 4000
+SUM_TOP = 1 << 16
+SUM_GRID = 8000
 SUM_SEARCH = 400
+
+# Both cancellation cases run at GAIN 1.0, so that e = sum_b x_b - y moves in steps of one and the
+# observation can give any correlation sum exactly. The searched sums are met by least squares and
+# then by a short correction on FIX_SAMPLES samples, found by lattice reduction.
+UNIT_GAIN = (1 << 12, 0)
+FIX_SAMPLES = 24
+FIX_WEIGHT = 1 << 12
+REDUCTION = Fraction(99, 100)
 
 
 def write_hex(path, words, digits):
@@ -79,9 +87,12 @@ def full_scale_streams(seed, count):
     return reference, observation
 
 
-def term_samples(index, beam0, beam1):
-    """Samples and offset of a linear term of beam 0 or 1: the term of x(n) is samples[n + 3 + offset]."""
-    return (beam0 if index < 12 else beam1), -(index % 12)
+def beam_history(beam0, beam1):
+    """Reference history from x(-3) with real samples on beams 0 and 1."""
+    history = np.zeros((len(beam0), 4, 2), dtype=np.int64)
+    history[:, 0, 0] = beam0
+    history[:, 1, 0] = beam1
+    return history
 
 
 def cancellation_samples(generator, count):
@@ -90,21 +101,32 @@ def cancellation_samples(generator, count):
     return [generator.randint(-127, 127) for _ in range(size)], [generator.randint(-127, 127) for _ in range(size)]
 
 
+def wanted_sums(values):
+    """Correlation sums S as update.run returns them, from {term: real part}."""
+    correlation = np.zeros((basis.TERMS, 2), dtype=np.int64)
+    for index, value in values.items():
+        correlation[index, 0] = value
+    return correlation
+
+
 def first_products(store, correlation):
     """r, q and the p'q terms of the first iteration, as F32 words."""
-    r = [(f32.i2f(int(re), -20), f32.i2f(int(im), -20)) for re, im in correlation]
+    r = cg.initial_residual(correlation)
     lane_re, lane_im = store.lane_matrix()
     q = cg.lane_product(lane_re, lane_im, r, cg.largest_exponent(r) + 1)
     terms = [f32.real_product(p_re, p_im, q_re, q_im) for (p_re, p_im), (q_re, q_im) in zip(r, q)]
     return r, q, terms
 
 
+def first_alpha(r, terms):
+    rr = f32.sum4([f32.energy(re, im) for re, im in r])
+    return f32.fmul(rr, f32.frecip(f32.sum4(terms)))
+
+
 def first_residual(store, correlation):
     """r_0 and alpha*q_0 of the first residual sweep, as F32 words."""
     r, q, terms = first_products(store, correlation)
-    rr = f32.sum4([f32.energy(re, im) for re, im in r])
-    alpha = f32.fmul(rr, f32.frecip(f32.sum4(terms)))
-    return r[CANCEL_ROW][0], f32.fmul(alpha, q[CANCEL_ROW][0])
+    return r[CANCEL_ROW][0], f32.fmul(first_alpha(r, terms), q[CANCEL_ROW][0])
 
 
 def deepest_cancellation(residual, step):
@@ -114,10 +136,10 @@ def deepest_cancellation(residual, step):
 
 
 def cancellation_correlation(generator, store):
-    """Correlation of the eight terms that gives the deepest cancellation in row 0's first residual.
+    """Correlation sums of the eight terms that give the deepest cancellation in row 0's first residual.
 
-    Row 13 is set by integer bisection to where (G c)_0 / c_0 = c'Gc / c'c, at which r_0 - alpha*q_0
-    is zero in exact arithmetic. A search of rows 13 and 14 around that point then finds F32 words
+    S_13 is set by integer bisection to where (G S)_0 / S_0 = S'GS / S'S, at which r_0 - alpha*q_0
+    is zero in exact arithmetic. A search of S_13 and S_14 around that point then finds F32 words
     that differ by half a unit of r_0."""
     lane_re, _ = store.lane_matrix()
     gram_rows = {i: {j: int(lane_re[i, j]) for j in CANCEL_TERMS} for i in CANCEL_TERMS}
@@ -129,9 +151,9 @@ def cancellation_correlation(generator, store):
         return row * energy - values[CANCEL_ROW] * form
 
     for _ in range(100):
-        values = {index: generator.randint(-(1 << 14), 1 << 14) for index in CANCEL_TERMS}
-        values[CANCEL_ROW] = 1 << 15
-        low, high = -(1 << 16), 1 << 16
+        values = {index: generator.randint(-CANCEL_TOP // 2, CANCEL_TOP // 2) for index in CANCEL_TERMS}
+        values[CANCEL_ROW] = CANCEL_TOP
+        low, high = -2 * CANCEL_TOP, 2 * CANCEL_TOP
         values[13] = low
         low_sign = mismatch(values) > 0
         values[13] = high
@@ -151,10 +173,7 @@ def cancellation_correlation(generator, store):
                 values = dict(centre)
                 values[13] += step13
                 values[14] += step14
-                correlation = np.zeros((64, 2), dtype=np.int64)
-                for index, value in values.items():
-                    correlation[index, 0] = value
-                if deepest_cancellation(*first_residual(store, correlation)):
+                if deepest_cancellation(*first_residual(store, wanted_sums(values))):
                     return values
     raise AssertionError("no correlation gives the deepest cancellation")
 
@@ -179,26 +198,33 @@ def pair_partner(major):
     return f32.pack(sign ^ 1, (1 << 24) - 1, exponent - 1)
 
 
+def sum_block_exponent():
+    """Ep of the first product while the largest correlation sum lies in [SUM_TOP, 2 SUM_TOP)."""
+    return cg.largest_exponent(cg.initial_residual([(SUM_TOP, 0)])) + 1
+
+
 def slot_product(value, row_sum):
-    """p q of one row while the largest correlation is in [2^15, 2^16), so p18 = 2c."""
-    return f32.fmul(f32.i2f(value, -20), f32.i2f(2 * row_sum, -41))
+    """p q of one row for S = value and (G S) = row_sum, with the lanes' q = i2f(acc, Ep - 37)."""
+    (p, _), = cg.initial_residual([(value, 0)])
+    return f32.fmul(p, f32.i2f(row_sum, sum_block_exponent() - 37))
 
 
 def partner_rows(major, value):
-    """(G c)_1 that gives p_1 q_1 = pair_partner(major) for c_1 = value."""
+    """(G S)_1 that give p_1 q_1 = pair_partner(major) for S_1 = value."""
     partner = pair_partner(major)
-    ideal = abs(f32.to_fraction(major)) * 2 ** 60 / abs(value)
-    low = int(ideal * (1 - Fraction(1, 1 << 22))) - 1
-    return [sign * row for row in range(low, int(ideal) + 2) for sign in (1, -1)
+    unit = f32.to_fraction(slot_product(value, 1))
+    ideal = abs(f32.to_fraction(partner) / unit)
+    spread = ideal / (1 << 22) + 2
+    return [sign * row for row in range(int(ideal - spread), int(ideal + spread) + 1) for sign in (1, -1)
             if slot_product(value, sign * row) == partner]
 
 
 def sum_cancellation_correlation(generator, store):
-    """Correlation of the eight terms that gives the deepest cancellation in the first p'q sum.
+    """Correlation sums of the eight terms that give the deepest cancellation in the first p'q sum.
 
-    c_0 is 2^15 and c_1 is drawn. (G c)_0 must be a power of two and (G c)_1 must give the partner
-    product, two linear rows in c_2, c_3, c_14 and c_15, which are solved for c_2 and c_3 over a
-    grid of c_14 and c_15."""
+    S_0 is SUM_TOP and S_1 is drawn. (G S)_0 must be a power of two and (G S)_1 must give the partner
+    product, two linear rows in S_2, S_3, S_14 and S_15, which are solved for S_2 and S_3 over a
+    grid of S_14 and S_15. S_12 and S_13 stay zero, so rows 0 and 1 are alone in their slots."""
     lane_re, _ = store.lane_matrix()
     rows = np.array([[int(lane_re[i, j]) for j in SUM_FREE] for i in SUM_SLOTS], dtype=np.int64)
     det = rows[0, 0] * rows[1, 1] - rows[0, 1] * rows[1, 0]
@@ -207,11 +233,11 @@ def sum_cancellation_correlation(generator, store):
     for _ in range(SUM_SEARCH):
         values = {index: 0 for index in CANCEL_TERMS}
         values[0] = SUM_TOP
-        values[1] = generator.choice((1, -1)) * generator.randint(1 << 12, (1 << 16) - 1)
+        values[1] = generator.choice((1, -1)) * generator.randint(SUM_TOP >> 3, 2 * SUM_TOP - 1)
         beam1_tap2 = grid.integers(-SUM_GRID, SUM_GRID + 1, 4096)
         beam1_tap3 = grid.integers(-SUM_GRID, SUM_GRID + 1, 4096)
         fixed_part = [int(lane_re[i, 0]) * values[0] + int(lane_re[i, 1]) * values[1] for i in SUM_SLOTS]
-        for level in range(18, 26):
+        for level in range(20, 30):
             for sign in (1, -1):
                 major = slot_product(SUM_TOP, sign << level)
                 if pair_partner(major) is None:
@@ -226,92 +252,137 @@ def sum_cancellation_correlation(generator, store):
                     for k in np.nonzero(solved)[0]:
                         values.update({2: first[k] // det, 3: second[k] // det, 14: int(beam1_tap2[k]), 15: int(beam1_tap3[k])})
                         values = {index: int(value) for index, value in values.items()}
-                        if deepest_sum(store, sum_correlation(values)):
+                        if deepest_sum(store, wanted_sums(values)):
                             return values
     raise AssertionError("no correlation gives the deepest p'q cancellation")
 
 
-def sum_correlation(values):
-    correlation = np.zeros((64, 2), dtype=np.int64)
-    for index, value in values.items():
-        correlation[index, 0] = value
-    return correlation
-
-
 def deepest_sum(store, correlation):
-    """Rows 0 and 1 alone in their slots, and p_1 q_1 the partner of p_0 q_0 = 2^m."""
-    _, _, terms = first_products(store, correlation)
+    """Rows 0 and 1 alone in their slots, p_1 q_1 the partner of p_0 q_0 = 2^m, and alpha hangs on their sum."""
+    r, _, terms = first_products(store, correlation)
     alone = all(f32.is_zero(terms[index]) for index in range(64) if index % 4 in SUM_SLOTS and index not in SUM_SLOTS)
-    return alone and terms[1] == pair_partner(terms[0])
+    return alone and terms[1] == pair_partner(terms[0]) and pair_sum_matters(r, terms)
 
 
-def cancellation_observation(generator, beam0, beam1, count, wanted):
-    """Observation that gives the wanted correlation: least-squares steps, then a walk."""
-    columns = []
-    for index in CANCEL_TERMS:
-        samples, offset = term_samples(index, beam0, beam1)
-        columns.append([samples[n + 3 + offset] for n in range(count)])
-    columns = fixed.rnd(np.array(columns, dtype=np.int64), gram.TERM_SHIFT)
+def pair_sum_matters(r, terms):
+    """alpha changes when the pair sum of rows 0 and 1 comes out three times too large.
+
+    An adder that counts 23 leading zeros reads the aligned sum 4 as 12. In most pairs that the
+    search finds, the other slots' sum or frecip swallows that error, so it asks for one that
+    reaches alpha."""
+    tripled = list(terms)
+    tripled[0] = f32.fmul(f32.fadd(terms[0], terms[1]), f32.i2f(3, 0))
+    tripled[1] = f32.ZERO
+    return first_alpha(r, tripled) != first_alpha(r, terms)
+
+
+def reduced_basis(rows):
+    """LLL reduction of integer rows with factor REDUCTION, in exact arithmetic."""
+    vectors = [[int(value) for value in row] for row in rows]
+    count = len(vectors)
+    products = [[sum(a * b for a, b in zip(u, v)) for v in vectors] for u in vectors]
+
+    # Gram-Schmidt coefficients and squared lengths from the inner products
+    mu = [[Fraction(0)] * count for _ in range(count)]
+    lengths = []
+    for i in range(count):
+        for j in range(i):
+            mu[i][j] = (products[i][j] - sum(mu[j][k] * mu[i][k] * lengths[k] for k in range(j))) / lengths[j]
+        lengths.append(products[i][i] - sum(mu[i][k] ** 2 * lengths[k] for k in range(i)))
+
+    def size_reduce(k, j):
+        factor = round(mu[k][j])
+        if factor:
+            vectors[k] = [a - factor * b for a, b in zip(vectors[k], vectors[j])]
+            mu[k][j] -= factor
+            for i in range(j):
+                mu[k][i] -= factor * mu[j][i]
+
+    k = 1
+    while k < count:
+        size_reduce(k, k - 1)
+        if lengths[k] >= (REDUCTION - mu[k][k - 1] ** 2) * lengths[k - 1]:
+            for j in range(k - 2, -1, -1):
+                size_reduce(k, j)
+            k += 1
+            continue
+
+        # swap k - 1 and k
+        vectors[k - 1], vectors[k] = vectors[k], vectors[k - 1]
+        for j in range(k - 1):
+            mu[k - 1][j], mu[k][j] = mu[k][j], mu[k - 1][j]
+        factor = mu[k][k - 1]
+        length = lengths[k] + factor ** 2 * lengths[k - 1]
+        mu[k][k - 1] = factor * lengths[k - 1] / length
+        lengths[k] = lengths[k - 1] * lengths[k] / length
+        lengths[k - 1] = length
+        for i in range(k + 1, count):
+            lower = mu[i][k]
+            mu[i][k] = mu[i][k - 1] - factor * lower
+            mu[i][k - 1] = lower + mu[k][k - 1] * mu[i][k]
+        k = max(k - 1, 1)
+    return vectors
+
+
+def exact_combination(columns, miss):
+    """A short integer z with columns @ z = miss.
+
+    The rows span the vectors (z, W (columns z - t miss), t). With the weight W large, the reduced
+    basis keeps the short solutions (z, 0, 1) among its first vectors."""
+    terms, count = columns.shape
+    lattice = [[int(k == n) for k in range(count)] + [FIX_WEIGHT * int(value) for value in columns[:, n]] + [0]
+               for n in range(count)]
+    lattice.append([0] * count + [-FIX_WEIGHT * int(value) for value in miss] + [1])
+    for vector in reduced_basis(lattice):
+        if abs(vector[-1]) == 1 and not any(vector[count:count + terms]):
+            return np.array(vector[:count], dtype=np.int64) * vector[-1]
+    raise AssertionError("no short combination of samples gives the correlation sums")
+
+
+def cancellation_observation(history, wanted):
+    """Observation whose correlation sums are exactly wanted, GAIN being 1.0."""
+    phi = basis.terms(history)
+    columns = gram.build_terms(phi)[:, CANCEL_TERMS, 0].T
     target = np.array([wanted[index] for index in CANCEL_TERMS], dtype=np.int64)
-    total = np.array([beam0[n + 3] + beam1[n + 3] for n in range(count)], dtype=np.int64)
+    count = columns.shape[1]
 
-    # e = S - 4y, since GAIN is 4.0
-    def correlation(observation):
-        error = fixed.sat(total - 4 * observation, 18)
-        return fixed.rne(columns * error[None, :], gram.CORRELATION_SHIFT).sum(axis=1)
-    solve = columns.T.astype(float) @ np.linalg.inv((columns @ columns.T).astype(float))
-    observation = np.zeros(count, dtype=np.int64)
-    for _ in range(20):
-        miss = target - correlation(observation)
-        observation = np.clip(observation - np.round(solve @ (miss << gram.CORRELATION_SHIFT) / 4).astype(np.int64), -32768, 32767)
-    miss = np.abs(target - correlation(observation)).sum()
-    for _ in range(300000):
-        if miss == 0:
-            break
-        index = generator.randrange(count)
-        old = observation[index]
-        observation[index] = max(-32768, min(32767, old + generator.choice((-2, -1, 1, 2))))
-        trial = np.abs(target - correlation(observation)).sum()
-        if trial <= miss:
-            miss = trial
-        else:
-            observation[index] = old
-    assert miss == 0, f"cancellation correlation missed by {miss}"
+    # least squares, then the exact correction
+    normal = (columns @ columns.T).astype(float)
+    error = np.round(columns.T @ np.linalg.solve(normal, target.astype(float))).astype(np.int64)
+    spread = np.arange(FIX_SAMPLES) * count // FIX_SAMPLES
+    error[spread] += exact_combination(columns[:, spread], target - columns @ error)
+
+    # e = sum_b x_b - y
+    observation = np.zeros((count, 2), dtype=np.int64)
+    observation[:, 0] = history[basis.HISTORY:, :, 0].sum(axis=1) - error
+    assert np.abs(observation).max() < 1 << 15, "observation out of range"
+    sums = gram.correlate(phi, basis.error(history, observation, UNIT_GAIN))
+    assert (sums == wanted_sums(wanted)).all()
     return observation
+
+
+def placed_streams(history, observation):
+    """Beats with x(0) and y(0) at LEAD_IN."""
+    count = len(observation)
+    reference = np.zeros((LEAD_IN + count + 8, 4, 2), dtype=np.int64)
+    beats = np.zeros((LEAD_IN + count + 8, 2), dtype=np.int64)
+    reference[LEAD_IN - 3:LEAD_IN + count] = history
+    beats[LEAD_IN:LEAD_IN + count] = observation
+    return reference, beats
 
 
 def cancellation_streams(seed, count):
     generator = random.Random(seed)
-    beam0, beam1 = cancellation_samples(generator, count)
-    history = np.zeros((count + 3, 4, 2), dtype=np.int64)
-    history[:, 0, 0] = beam0
-    history[:, 1, 0] = beam1
+    history = beam_history(*cancellation_samples(generator, count))
     wanted = cancellation_correlation(generator, gram.build(basis.terms(history)))
-    observation_i = cancellation_observation(generator, beam0, beam1, count, wanted)
-    reference = np.zeros((LEAD_IN + count + 8, 4, 2), dtype=np.int64)
-    observation = np.zeros((LEAD_IN + count + 8, 2), dtype=np.int64)
-    for k in range(count + 3):
-        reference[LEAD_IN - 3 + k, 0, 0] = beam0[k]
-        reference[LEAD_IN - 3 + k, 1, 0] = beam1[k]
-    observation[LEAD_IN:LEAD_IN + count, 0] = observation_i
-    return reference, observation
+    return placed_streams(history, cancellation_observation(history, wanted))
 
 
 def sum_cancellation_streams(seed, count):
     generator = random.Random(seed)
-    beam0, beam1 = run_samples(generator, count)
-    history = np.zeros((count + 3, 4, 2), dtype=np.int64)
-    history[:, 0, 0] = beam0
-    history[:, 1, 0] = beam1
+    history = beam_history(*run_samples(generator, count))
     wanted = sum_cancellation_correlation(generator, gram.build(basis.terms(history)))
-    observation_i = cancellation_observation(generator, beam0, beam1, count, wanted)
-    reference = np.zeros((LEAD_IN + count + 8, 4, 2), dtype=np.int64)
-    observation = np.zeros((LEAD_IN + count + 8, 2), dtype=np.int64)
-    for k in range(count + 3):
-        reference[LEAD_IN - 3 + k, 0, 0] = beam0[k]
-        reference[LEAD_IN - 3 + k, 1, 0] = beam1[k]
-    observation[LEAD_IN:LEAD_IN + count, 0] = observation_i
-    return reference, observation
+    return placed_streams(history, cancellation_observation(history, wanted))
 
 
 def known_terms_streams(seed, count, limit):
@@ -338,8 +409,11 @@ def write_update(folder, index, settings, reference, observation, result, with_g
               [fixed.pack_observation(beat) for beat in observation[LEAD_IN:LEAD_IN + count]], 8)
     write_hex(os.path.join(folder, f"coef{index}.hex"),
               [data for _, data, _ in update.coefficient_stream(result.x)], 16)
+    stored, residue = result.correlation_words
     write_hex(os.path.join(folder, f"corr{index}.hex"),
-              [fixed.pack_pair(int(re), int(im), 32) for re, im in result.correlation], 16)
+              [fixed.pack_pair(int(re), int(im), 32) for re, im in stored], 16)
+    write_hex(os.path.join(folder, f"rho{index}.hex"),
+              [fixed.pack_pair(int(re), int(im), 32) for re, im in residue], 16)
     if not with_gram:
         return
     contents = result.gram.words()
@@ -357,10 +431,8 @@ def generate(case, out, with_gram):
     neighbours = loop.Loop(delay=settings.delay, seed=case["seed"], rms=case.get("rms", 0.25),
                            wideband=case.get("wideband", False))
     settings.gain = (-32768, 32767) if case.get("full_scale") else neighbours.gain_register()
-    if case.get("cancellation") or case.get("sum_cancellation"):
-        settings.gain = CANCEL_GAIN
-    if case.get("known_terms"):
-        settings.gain = (1 << 12, 0)
+    if case.get("cancellation") or case.get("sum_cancellation") or case.get("known_terms"):
+        settings.gain = UNIT_GAIN
 
     x = update.identity()
     if case.get("load"):
