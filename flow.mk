@@ -93,11 +93,11 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) FLOW_DIR=$(FLOW_
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_DIR)/$(DESIGN_TOP).v always
 	@mkdir -p $(@D)
 	@$(call stamp,$@,$< $(wildcard constraints/*) flow/plan.py flow/floorplan.tcl flow/libraries.tcl \
-	    flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl,$(LEFS) $(SLOW_LIBS) $(DONT_USE))
+	    flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl signoff/$(DESIGN_TOP).limits.toml,$(LEFS) $(SLOW_LIBS) $(DONT_USE))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	@python3 flow/plan.py --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LEFS))) \
-	    --tcl $(FLOW_DIR)/plan.tcl --json $(FLOW_DIR)/plan.json
+	    --limits signoff/$(DESIGN_TOP).limits.toml --tcl $(FLOW_DIR)/plan.tcl --json $(FLOW_DIR)/plan.json
 	@echo "floorplan: running the floorplan stage"
 	@$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v $(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }

@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 
 # Core targets
 UTILIZATION = 0.63
@@ -66,6 +67,26 @@ def snap_down(value, grid):
     return round(math.floor(value / grid + 1e-9) * grid, 4)
 
 
+def read_die_goal(path):
+    with open(path, "rb") as source:
+        limits = tomllib.load(source)
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        sys.exit(f"plan: {path} gives {len(goals)} die-area goals, not one")
+    return float(goals[0])
+
+
+def largest_core(die_goal):
+    """Widest core of the aspect ratio, on the site and row grids, whose die stays within the goal."""
+    margin = 2 * CORE_MARGIN
+    # die = (sqrt(ASPECT A) + margin) (sqrt(A / ASPECT) + margin), a quadratic in sqrt(A)
+    linear = margin * (math.sqrt(ASPECT) + 1 / math.sqrt(ASPECT))
+    root = (-linear + math.sqrt(linear ** 2 - 4 * (margin ** 2 - die_goal))) / 2
+    core_width = snap_down(root * math.sqrt(ASPECT), SITE_WIDTH)
+    core_height = snap_down(die_goal / (core_width + margin) - margin, ROW_HEIGHT)
+    return core_width, core_height
+
+
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -103,7 +124,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tcl", required=True, help="plan for the floorplan script")
     parser.add_argument("--json", required=True, help="plan for the floorplan check")
+    parser.add_argument("--limits", required=True, help="the specification's limits, for the die-area goal")
     args = parser.parse_args()
+    die_goal = read_die_goal(args.limits)
 
     # Count cell area after the scan swap
     sizes = read_lef_sizes(args.lef)
@@ -128,6 +151,11 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
     core_height = snap(core_area / core_width, ROW_HEIGHT)
+
+    # Shrink it to the largest that the die-area goal allows, which raises the utilization a little
+    if (core_width + 2 * CORE_MARGIN) * (core_height + 2 * CORE_MARGIN) > die_goal:
+        core_width, core_height = largest_core(die_goal)
+        print(f"plan: core held to {die_goal:.0f} um2 of die by the die-area goal")
     column_height = 2 * bank_height + 3 * HALO
     if core_height < column_height:
         sys.exit(f"plan: core height {core_height} um is below the {column_height} um that a bank column needs")
