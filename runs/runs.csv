@@ -36,3 +36,6 @@ run,date,commit,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,re
 031,2026-12-25,3e35026,3,make signoff from a clean checkout at -j 12 (SIGNOFF PASS 30 passed; project checks pass but for the switch-over script test's stale trace; make script-tests passed after be74c0b),127481,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,031-repaired-signoff.rst
 032,2026-12-25,3e35026,3,make switch-over on the repaired RTL and run 030's netlist: RTL; netlist; gating; routed delays at FF and SS; all pass,,,,,,,,032-switch-over.rst
 033,2026-12-25,f5de683,3,make signoff from a clean checkout at -j 12 (SIGNOFF PASS 30 passed; every project check and script test passed; exit 0; runs/signoff.csv written equal to run 031's),127481,20525,7.1,0,11.7,0 (2.9% of die over capacity),0,033-repaired-signoff-whole.rst
+034,2026-12-25,458ca96,3,make finish on the mended RTL (OWN-11) with route-timing clock-tree views and port-budgets; a first try at 63% starting utilization gave a die of 62238 um2 over the goal and the core is now held to the die-area goal (63.2%),,20477,37.4,0,10.9,0 (5.0% of die over capacity),0,034-mended-layout.rst
+035,2026-12-25,180b191,3,make signoff from a clean checkout at -j 12 (SIGNOFF PASS 30 passed; every project check and script test passed; runs/signoff.csv renewed),127557,20477,37.4,0,10.9,0 (5.0% of die over capacity),0,035-mended-signoff.rst
+036,2026-12-25,1da911c and 458ca96,3,make switch-over on the mended RTL and run 034's netlist: RTL; netlist; gating; routed delays at FF and SS; all pass,,,,,,,,036-switch-over.rst

@@ -9,7 +9,7 @@ ASAP7 block at 1.175 GHz with 17 SRAM macros.
 
 <img src="doc/images/routed.png" width="600" alt="Routed dpd_estimator with metal hidden: registers coloured by unit, the SRAM bank columns, the logic channels between them and the register files at the east edge">
 
-The picture shows the routed layout of run 030 with every metal layer hidden
+The picture shows the routed layout of run 034 with every metal layer hidden
 (`make picture-routed`). The registers and memories of each unit are coloured: the Gram
 array (`u_array`) green, the scalar unit with its register files (`u_scalar`) yellow, the
 capture (`u_capture`) cyan, the pass-through stages (`u_pass`) pink across the middle, and
@@ -19,14 +19,13 @@ channels between the bank columns carry their names at the top edge.
 ## Status
 
 **Main is signed off.** One `make signoff SIGNOFF_THREADS=12 VIEWS_JOBS=6
-SIGNOFF_RECORD=--record` from a clean checkout of `f5de683` passed in full and exited 0 (run
-033, `runs/033-repaired-signoff-whole.rst`): the flow rebuilt the final DEF `d6f68826`, `make
-views` rebuilt the committed views, the whole run gave `SIGNOFF PASS` (30 checks passed, among
-them lock, rebuilt, gatesim, mutants, DRC, LVS, IR, slack in every mode and corner and the three
-design faults), and the project's scan shift, reset simulation, clock-tree, SLVT, floorplan and
-script tests passed beside it. Its record wrote `runs/signoff.csv` byte for byte as run 031 had
-on `3e35026`, which differs from `f5de683` only in documents, records and the switch-over
-script test's trace. Later commits change records and documents only. No release run
+SIGNOFF_RECORD=--record` from a clean checkout of `180b191` passed in full (run 035,
+`runs/035-mended-signoff.rst`): the flow rebuilt the final DEF `fde49ac5`, `make views` rebuilt
+the committed views, the whole run gave `SIGNOFF PASS` (30 checks passed, among them lock,
+rebuilt, gatesim, mutants, DRC, LVS, IR, slack in every mode and corner, the die-area goal and
+the three design faults), and the project's scan shift, reset simulation, clock-tree, SLVT,
+floorplan and script tests passed beside it. Its record renewed `runs/signoff.csv`. Later
+commits change records, documents and the layout picture only. No release run
 (`SIGNOFF_RELEASE=--release`) has been made of this state, so it carries no release number.
 
 **Release 1.0** is commit `669dd48`, signed off on the layout of run 015 (final DEF
@@ -34,8 +33,8 @@ script test's trace. Later commits change records and documents only. No release
 `runs/028-release.rst`). `make finish` on that commit rebuilds that layout. It has no tag in
 this repository.
 
-Main holds four design repairs made after release 1.0, each with its row in
-`doc/design_review.rst` and tests that fail on release 1.0's RTL:
+Main holds five design repairs made after release 1.0, each with its row in
+`doc/design_review.rst` and tests that fail on the RTL before it:
 
 - OWN-7: the build rounds each basis term by 2^5 and adds exact products, so the stored Gram
   matrix stays positive semi-definite at any signal level, and the correlation rounds half to
@@ -46,43 +45,44 @@ Main holds four design repairs made after release 1.0, each with its row in
 - OWN-9: a `START` that meets a sample reset is abandoned in both domains alike, so no update
   hangs and no later capture takes an abandoned one's words.
 - OWN-10: each event enters the response queue in the cycle in which `STATUS` shows its change.
+- OWN-11: the build sums the residues of the correlation's rounding in the `q` file, and CG
+  starts from the exact correlation of the rounded terms, which lies in the Gram matrix's
+  range. Before it, captures of 16 to 32 samples could send diverged, often saturated
+  coefficients.
 
-The repaired RTL was laid out again (run 030, `runs/030-repaired-layout.rst`, final DEF
-`d6f68826`). The memories' clocks now come through two buffers each from a tap that the tree
-stage searches for, and the ECO stage sizes the configuration inputs' port buffers up. No ECO
-script or patch of release 1.0's layout is left unused: every stage of `flow/` runs on the new
-layout, and release 1.0's layout rebuilds from `669dd48`.
-
-A first whole `make signoff` of the repaired design (run 031, on `3e35026`) gave `SIGNOFF
-PASS` but exited 2, because the switch-over script test's trace still carried release 1.0's
-coefficient words; commit `be74c0b` mends the trace. The switch-over simulation passes on the
-repaired RTL, on the routed netlist of run 030 and with its routed delays at FF and at SS (run
-032).
+The RTL of OWN-11 was laid out again (run 034, `runs/034-mended-layout.rst`, final DEF
+`fde49ac5`). It has 962 more cells than run 030's, and 63% starting utilization would have
+given a die of 62,238 um², so the floorplan now holds the core to the specification's die-area
+goal (62,068 um² at 63.2%). Every stage of `flow/` runs on the new layout, and the clock ECO
+stage moved no gate on it. Run 030's layout rebuilds from `e917cac`. The switch-over
+simulation passes on the RTL, on the routed netlist of run 034 and with its routed delays at FF
+and at SS (run 036).
 
 ### Closed
 
 - Every limit of the specification that the sign-off judges, with `SIGNOFF PASS` in the whole
-  runs 016, 018, 022 and 028 (release 1.0) and 031 and 033 (the repaired design), among them static
-  IR drop (1.87% and 2.12% against 3%), hold at FF (+11.7 ps) and the die-area goal
-  (61,930 um² against 62,100).
+  runs 016, 018, 022 and 028 (release 1.0), 031 and 033 (OWN-7 to OWN-10) and 035 (OWN-11),
+  among them static IR drop (2.15% and 2.33% against 3%), hold at FF (+10.9 ps) and the
+  die-area goal (62,068 um² against 62,100) in run 035.
 - The project's own targets: clock insertion, skew and the memories' clock lead, the SLVT
-  share, the scan shift, the reset simulation and the floorplan check (runs 031 and 033).
-- The switch-over simulation of the repaired design on the RTL, on the routed netlist of run 030
-  and with its routed delays at FF and at SS (run 032, `runs/032-switch-over.rst`).
-- The hand-off views, the stand-alone SDCs, the port-budget notes (run 030) and the design's
+  share, the scan shift, the reset simulation and the floorplan check (run 035).
+- The switch-over simulation of the mended design on the RTL, on the routed netlist of run 034
+  and with its routed delays at FF and at SS (run 036, `runs/036-switch-over.rst`).
+- The hand-off views, the stand-alone SDCs, the port-budget notes (run 034) and the design's
   three faults, which the sign-off's rebuilt and faults checks judge.
 
 ### Open and weak points
 
-- The whole sign-off of run 033 took 60 minutes at `-j 12` and `make signoff` 78 minutes from
-  a clean checkout with nothing else running (run 031: 68 and 92 minutes, with the
-  switch-over's netlist runs beside it). Release 1.0's ran for 5 h 32
-  min at `-j 4` (run 028), held there for memory. At 12 workers the few readings taken
-  during the run showed 20 GB or more available, and nothing ran short.
-- Thin margins: setup +7.1 ps at SS (`m_cfg_ready`, a port path) and hold +11.7 ps at FF
-  (run 031). The routed repair reads the configuration port
+- The whole sign-off of run 035 took 56 minutes at `-j 12` and `make signoff` 69 minutes from
+  a clean checkout, with the switch-over's netlist runs beside it (run 033: 60 and 78 minutes
+  with nothing else running). Release 1.0's ran for 5 h 32 min at `-j 4` (run 028), held
+  there for memory. Memory was not traced in run 035, and nothing ran short.
+- Thin margins: hold +10.9 ps at FF against the 10 ps kept, and setup +37.4 ps at SS
+  (`s_cfg_valid`, a port path) (run 035). The routed repair reads the configuration port
   paths far more kindly than the sign-off does (+51.7 against -3.7 ps for `s_cfg_valid` in run
   030), so the ECO stage sizes those port buffers by rule rather than by the repair's reading.
+- The starting utilization is 63.2%, not 63.0%, because the floorplan holds the die to the
+  specification's goal (run 034). The floorplan check allows 0.5% about the target.
 - Estimates: slack on paths through the memories, power and IR drop rest on the SRAMs'
   typical-only views.
 - DRC ran on 131 of the die's 651 windows, as the sign-off command draws them. LVS traced the
@@ -98,12 +98,14 @@ repaired RTL, on the routed netlist of run 030 and with its routed delays at FF 
   there fits the first-order terms alone and leaves the others at their start values
   (OWN-7). Between about -22 and -18 dBFS the third-order build terms are 1 to 2 units, so the
   fit there is coarse. The model's tests check that the error falls at -28 dBFS and at full
-  scale and that the loop converges at 0.03 and 0.05 rms, not how close each update comes to
-  the float least-squares minimum.
+  scale and that the loop converges at 0.03 and 0.05 rms. On captures of 16 to 32 samples they
+  check each update against the exact solution of the stored `G` and `c`, not against the
+  float least-squares minimum of the unrounded terms, which they check at 16 samples and 0.5
+  rms alone.
 - With the SS delays the sample root's low phase is narrower than `smp_a_clk`'s own before and
   after every switch, from the rise and fall difference of the gate and OR cells. The
   annotated runs judge each switch against the root's own phases, and one seed was run at each
-  corner (run 032).
+  corner (run 036).
 - The capture FIFO's reset and crossing hazards (`doc/design_review.rst`, DR-02) rest on a
   formal proof of the FIFO with its reset wiring and synchronizers that may take each
   changing bit old or new (`make fifo-proof`, `tests/formal/README.rst`). It proves the
@@ -116,55 +118,59 @@ repaired RTL, on the routed netlist of run 030 and with its routed delays at FF 
   delays by 10% but not their checks, and the sign-off adds none. A 10% derate of the 50 ps
   checks would take 5 ps from every memory input: on release 1.0's layout the worst hold into
   a memory would be +12.7 ps at FF instead of +17.7 ps (run 026). This was not measured again
-  on the layout of run 030.
+  on the layouts of runs 030 and 034.
 - The routed repair of the flow times the layout on the layout tool's own extraction, which
   takes every via as a short. The sign-off's extraction judges its result. The clock-tree
   check, the timing models, the hand-off SPEF and the port slack now read an extraction
   with the kit's via resistances (run 025).
-- The sign-off reports a clock skew of 86.3 ps over every mode, corner and clock
-  (`clock_skew_ns`, run 031). On release 1.0's layout it came from `shift` at SS, where
+- The sign-off reports a clock skew of 73.6 ps over every mode, corner and clock
+  (`clock_skew_ns`, run 035). On release 1.0's layout it came from `shift` at SS, where
   `scan_clk` drives both trees (run 026), and the specification sets no limit on it. The
-  functional trees' skew at SS is 41.8 ps on `core_clk` and 45.9 ps on the sample root
-  (`make clock-tree`, run 031).
+  functional trees' skew at SS is 41.4 ps on `core_clk` and 54.5 ps on the sample root
+  (`make clock-tree`, run 035), against the 60 ps that the project holds.
+- The static IR drop rose from 1.87% / 2.12% (run 033) to 2.15% / 2.33% (run 035), and the
+  clock-pin slew at TT from 28.6 to 45.8 ps, both within their limits. Their cause was not
+  examined.
 
-**RTL freeze.** The RTL is frozen at commit `738c04b`, the last commit that changed `rtl/`,
-with the repairs of OWN-7 to OWN-10. At the floorplan the standard cells after scan take
-18,476 um² and the 17 macros 19,195 um²; 63% starting utilization gives a core of
-299.5 x 199.5 um (59,756 um²) and a die of 303.8 x 203.9 um (61,930 um², within the
-specification's 62,100). Routed, the cells (fill, taps and decaps aside) take 20,525 um²
-(run 030). Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit `e5488bf`, the last commit that changed `rtl/`,
+with the repairs of OWN-7 to OWN-11. At the floorplan the standard cells after scan take
+18,649 um² and the 17 macros 19,195 um². At 63% starting utilization the die would exceed the
+specification's 62,100 um², so the plan holds the core to 299.75 x 199.80 um (59,891 um²) and
+the die to 304.1 x 204.1 um (62,068 um²), at 63.2%. Routed, the cells (fill, taps and decaps
+aside) take 20,477 um² (run 035). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count | 3 to 8, nearest 80,000 placed cells | 3 | run 001, `960a848` |
-| Synthesized cells | planned 80,000 | 109,373 (corrected plan: about 112,000) | runs 031 and 033, `3e35026` and `f5de683` |
-| Starting utilization | 63% | 63.0% at the floorplan; 66.9% routed (cells, taps and macros over the core, the sign-off's figure) | runs 031 and 033, `3e35026` and `f5de683` |
-| Die area | at most 62,100 um² | 61,930 um² | runs 031 and 033, `3e35026` and `f5de683` |
-| Placed cells (fill, taps and decaps aside) | planned 80,000 | 127,481, of them 3,673 hold cells | runs 031 and 033, `3e35026` and `f5de683` |
-| Setup slack at SS, `func_a` and `func_b` | met | +7.1 ps at `m_cfg_ready` (paths through the memories are estimates: typical-only views) | runs 031 and 033, `3e35026` and `f5de683` |
-| Setup slack at SS, `shift` | met | +244.2 ps | runs 031 and 033, `3e35026` and `f5de683` |
-| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +11.7 ps | runs 031 and 033, `3e35026` and `f5de683` |
-| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | runs 031 and 033, `3e35026` and `f5de683` |
-| Router violations | none | 0 (global route: 2.9% of the die over capacity) | runs 031 and 033, `3e35026` and `f5de683` |
-| Insertion at SS, `core_clk` | at most 380 ps | 339.6 ps | runs 031 and 033, `3e35026` and `f5de683` |
-| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 370.8 / 372.5 ps (1.7 ps apart) | runs 031 and 033, `3e35026` and `f5de683` |
-| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 41.8 / 45.9 ps | runs 031 and 033, `3e35026` and `f5de683` |
-| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 64.0 / 39.4 ps | runs 031 and 033, `3e35026` and `f5de683` |
-| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 28.6 ps; clocks check 21 of 21 | runs 031 and 033, `3e35026` and `f5de683` |
-| SLVT share | at most 35% | 2.3% | runs 031 and 033, `3e35026` and `f5de683` |
-| Static IR drop, VDD / VSS | at most 3% | 1.87% / 2.12% | runs 031 and 033, `3e35026` and `f5de683` |
-| Power on the bench workload | none | 173.0 mW (estimate: typical-only SRAM views) | runs 031 and 033, `3e35026` and `f5de683` |
-| Scan shift through 16 chains | no bit lost | 23,945 flops, 27,863 bits, pass | runs 031 and 033, `3e35026` and `f5de683` |
-| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | runs 031 and 033, `3e35026` and `f5de683` |
-| Equivalence, routed netlist to RTL | proved | proved (sign-off's equiv check; `make equivalence` on run 030's identical netlist in 65 s) | runs 030, 031 and 033, `3e35026` and `f5de683` |
-| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | runs 031 and 033, `3e35026` and `f5de683` |
-| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | runs 031 and 033, `3e35026` and `f5de683` |
-| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | runs 031 and 033, `3e35026` and `f5de683` |
-| Testbench runs | all pass | 18 of 18 bench items | runs 031 and 033, `3e35026` and `f5de683` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | runs 031 and 033, `3e35026` and `f5de683` |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | runs 031 and 033, `3e35026` and `f5de683` |
-| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | runs 031 and 033, `3e35026` and `f5de683` |
-| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | runs 031 and 033, `3e35026` and `f5de683` |
+| Synthesized cells | planned 80,000 | 110,335 (corrected plan: about 112,000) | run 035, `180b191` |
+| Starting utilization | 63% | 63.2% at the floorplan, the core held to the die-area goal; 66.7% routed (cells, taps and macros over the core, the sign-off's figure) | run 035, `180b191` |
+| Die area | at most 62,100 um² | 62,068 um² | run 035, `180b191` |
+| Placed cells (fill, taps and decaps aside) | planned 80,000 | 127,557, of them 3,268 hold cells | run 035, `180b191` |
+| Setup slack at SS, `func_a` and `func_b` | met | +37.4 ps at `s_cfg_valid` (paths through the memories are estimates: typical-only views) | run 035, `180b191` |
+| Setup slack at SS, `shift` | met | +205.0 ps | run 035, `180b191` |
+| Hold slack, every mode (worst at FF) | met (+10 ps kept) | +10.9 ps | run 035, `180b191` |
+| Slew, capacitance, port buffers | within limits | 19 of 19 items (no fanout limit in Liberty or the SDC, so fanout is not judged) | run 035, `180b191` |
+| Router violations | none | 0 (global route: 5.0% of the die over capacity) | run 035, `180b191` |
+| Insertion at SS, `core_clk` | at most 380 ps | 347.7 ps | run 035, `180b191` |
+| Insertion at SS, sample root, `func_a` / `func_b` | at most 450 ps, within 20 ps | 394.7 / 396.5 ps (1.8 ps apart) | run 035, `180b191` |
+| Skew at SS over the registers, `core_clk` / sample root (`make clock-tree`) | at most 60 ps | 41.4 / 54.5 ps | run 035, `180b191` |
+| Memory clock lead over launching registers, SS / FF | at least 50 / 28 ps (the plan's) | 53.1 / 34.4 ps | run 035, `180b191` |
+| Clock-pin slew at TT (sign-off's clocks check) | at most 60 ps | 45.8 ps; clocks check 21 of 21 | run 035, `180b191` |
+| SLVT share | at most 35% | 1.9% | run 035, `180b191` |
+| Static IR drop, VDD / VSS | at most 3% | 2.15% / 2.33% | run 035, `180b191` |
+| Power on the bench workload | none | 172.8 mW (estimate: typical-only SRAM views) | run 035, `180b191` |
+| Scan shift through 16 chains | no bit lost | 24,239 flops, 28,273 bits, pass | run 035, `180b191` |
+| Four-state reset simulation | no unknown control output | pass (RTL and routed netlist) | run 035, `180b191` |
+| Equivalence, routed netlist to RTL | proved | proved (sign-off's equiv check) | run 035, `180b191` |
+| Build, lane cycles a sample (`FIGURE gram_cycles_per_sample` x lanes) | at most 2,100 | 684 x 3 = 2,052 | run 035, `180b191` |
+| CG iteration over the products (`FIGURE cg_iteration_cycles` - 4,096 / lanes) | at most 190 | 1,541 - 1,365.3 = 175.7 | run 035, `180b191` |
+| Pass-through (`FIGURE passthrough_cycles`) | at most 6 sample cycles | 4 | run 035, `180b191` |
+| Testbench runs | all pass | 18 of 18 bench items | run 035, `180b191` |
+| Coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 035, `180b191` |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | run 035, `180b191` |
+| Gate-level bench, synthesized and final netlist | pass | 24 of 24 | run 035, `180b191` |
+| DRC, LVS | clean | DRC 0 violations on 131 of 651 windows; LVS pass, metal and vias traced to the cells' pins (the kit has no LVS deck) | run 035, `180b191` |
 
 ## Documents
 
@@ -177,8 +183,7 @@ specification's 62,100). Routed, the cells (fill, taps and decaps aside) take 20
   generated by `make views` from the routed layout.
 - `doc/design_review.rst`: the review table.
 - `runs/`: the table of runs (`runs.csv`), a record of each run that decided something,
-  and `signoff.csv`, the figures of the last recorded whole sign-off run (run 033, equal to
-  run 031's).
+  and `signoff.csv`, the figures of the last recorded whole sign-off run (run 035).
 
 ## Building and testing
 
@@ -225,8 +230,8 @@ sign-off. Beside it run the project's own checks: the scan shift simulation thro
 16 chains (`make scan-shift`), the four-state reset simulation (`make reset-sim`), the
 clock-tree targets (`make clock-tree`), the SLVT share (`make vt-share`), the floorplan
 check on the final layout, and each of these scripts' test on a bad input
-(`make script-tests`). The whole sign-off takes 60 minutes at `SIGNOFF_THREADS=12`, and
-`make signoff` 78 minutes from a clean checkout with `VIEWS_JOBS=6` (run 033). At the default
+(`make script-tests`). The whole sign-off takes 56 to 60 minutes at `SIGNOFF_THREADS=12`, and
+`make signoff` 69 to 78 minutes from a clean checkout with `VIEWS_JOBS=6` (runs 035 and 033). At the default
 four workers it took 5 h 32 min (run 028), where about half of the workers' time was the
 gatesim check's 96 gate-level bench runs, each on one core. `SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`, which the sign-off's record check compares later runs against, and
