@@ -85,6 +85,22 @@ the views that commit ``180b191`` holds, and its hand-off SDC check passed.
      - 64.0 / 39.4 ps
      - 53.1 / 34.4 ps
 
+Tests of the mend
+-----------------
+
+With the old correlation (``c`` rounded product by product and ``r0 = i2f(c, -20)``) 15 of
+the 38 tests of ``model/tests/test_short_capture.py`` fail, and all pass with the mend. The
+bench's ``capture_limits`` run, with ``n16_short_fit`` replayed first, fails on the RTL of
+``e917cac``: CG applies 32 iterations against the model's 19, and the coefficients come out
+saturated, for example
+
+::
+
+  BENCH ERROR 51989.703 ns: UPDATE_DONE reports 32 iterations, expected 19
+  BENCH ERROR 51989.703 ns: coefficient 1 is 8000000080000000, the model gives fffe76c4fffdaf40
+
+Both ran on scratch copies that were not committed.
+
 Not done here
 -------------
 

@@ -94,6 +94,12 @@ The worst IR drop of both rails lies near (148, 91) um, at a memory clock buffer
 ``u_pass.u_stage_1.out_data[36]``. Both stay within their limits, and the cause of their rise
 against run 033 was not examined.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``a2cd199``, which adds this run's records and documents to
+``180b191``, passed: ``ci: passed after 1040 s``, with nothing else running.
+
 Not done
 --------
 
